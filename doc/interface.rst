@@ -1,0 +1,465 @@
+Twill-RDU interface
+===================
+
+Twill-RDU is clocked by ``clk`` alone. Every port is sampled and driven on its
+rising edge, and every valid/ready pair transfers a word in a cycle where both
+are high. Field positions below are bit positions of the named port. Reserved
+fields are driven as zero and ignored on input.
+
+The top level is ``twill_rdu``. It contains eight copies of the partition
+``rdu_part`` (``u_part0`` to ``u_part7``); part p serves channels 2p and 2p+1.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - clock, 900 MHz in function, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous at the pin
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - top-level scan chains
+   * - ``rpt_valid``, ``rpt_ready``
+     - in, out
+     - 1
+     - north ingress handshake
+   * - ``rpt_data``
+     - in
+     - 128
+     - report or configuration packet
+   * - ``rpt_reject_valid``
+     - out
+     - 1
+     - a report is returned, one cycle per reject, no ready
+   * - ``rpt_reject_data``
+     - out
+     - 28
+     - returned report, see below
+   * - ``egr_valid``, ``egr_ready``
+     - out, in
+     - 1
+     - south egress handshake
+   * - ``egr_data``
+     - out
+     - 128
+     - soft map beat
+   * - ``egr_first``, ``egr_last``
+     - out
+     - 1
+     - first and last beat of a map
+   * - ``egr_tag``
+     - out
+     - 16
+     - command tag of the map's context
+   * - ``egr_channel``, ``egr_die``
+     - out
+     - 4, 4
+     - channel and die of the map
+   * - ``chN_cmd_valid``, ``chN_cmd_ready``
+     - out, in
+     - 1
+     - sense command handshake, N = 0 to 15
+   * - ``chN_cmd_data``
+     - out
+     - 64
+     - sense command
+   * - ``chN_sense_valid``
+     - in
+     - 1
+     - soft sense data beat, no ready
+   * - ``chN_sense_data``
+     - in
+     - 32
+     - soft sense data
+   * - ``chN_die_ready``
+     - in
+     - 16
+     - ready/busy of each die of the channel, 1 = ready
+   * - ``chN_sense_idle``
+     - in
+     - 1
+     - the sequencer has no soft sense data outstanding
+
+Channels 0 to 7 are on the west edge and 8 to 15 on the east edge, in order
+from the south. Every top-level port except ``clk`` and ``rst_n`` is
+synchronous to ``clk``.
+
+Partition ports
+---------------
+
+The partition has the channel ports of its two channels with N = 0 (even
+channel 2p) and N = 1 (odd channel 2p+1), with the widths above. Its spine-side
+ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock and synchronous reset (active low) from the spine
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan
+   * - ``bc_valid``
+     - in
+     - 1
+     - a report for this partition, or a partition configuration packet
+   * - ``bc_data``
+     - in
+     - 128
+     - the packet, in the format of ``rpt_data``
+   * - ``rej_valid``, ``rej_data``
+     - out
+     - 1, 28
+     - reject, in the format of ``rpt_reject_data``
+   * - ``egr_valid``, ``egr_ready``
+     - out, in
+     - 1
+     - map stream to the spine
+   * - ``egr_data``
+     - out
+     - 128
+     - map beat
+   * - ``egr_first``, ``egr_last``
+     - out
+     - 1
+     - first and last beat of a map
+   * - ``egr_tag``, ``egr_die``
+     - out
+     - 16, 4
+     - tag and die of the map
+   * - ``egr_channel``
+     - out
+     - 1
+     - 0 for the even channel, 1 for the odd one
+   * - ``init_done``
+     - out
+     - 1
+     - the shift-history clearing sweep has finished since reset
+
+Every spine-side port is registered inside the partition. ``bc_valid`` has no
+ready: a partition takes one packet in every cycle.
+
+Packets on ``rpt_data``
+-----------------------
+
+Bits 127:126 give the kind: ``00`` failure report, ``01`` pass report, ``10``
+configuration write, ``11`` reserved.
+
+.. list-table:: Report (kinds 00 and 01)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 125:110
+     - command tag
+   * - 109:106
+     - channel (0 to 15)
+   * - 105:102
+     - die within the channel (0 to 15)
+   * - 101:88
+     - block (bits 101:99 are the block zone)
+   * - 87:76
+     - page
+   * - 75:64
+     - syndrome weight
+   * - 63:58
+     - last retry step, the retry-table index of the read that was decoded
+   * - 57:0
+     - reserved
+
+.. list-table:: Configuration write (kind 10)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 119:112
+     - register address; bit 119 set addresses the spine, clear the partitions
+   * - 31:0
+     - register data
+
+A configuration write to the partitions reaches all eight. A write to an
+address with no register is ignored.
+
+Returned reports
+----------------
+
+.. list-table:: ``rpt_reject_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:26
+     - reason: ``00`` no free context for the die, ``01`` report not expected
+       by its context, ``10`` channel disabled, ``11`` reserved packet kind
+   * - 25:24
+     - packet kind
+   * - 23:8
+     - command tag
+   * - 7:4
+     - channel
+   * - 3:0
+     - die
+
+Every accepted report leaves either its effect or exactly one reject. A
+configuration write is never rejected.
+
+Sense commands
+--------------
+
+.. list-table:: ``chN_cmd_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:62
+     - kind: ``00`` hard retry, ``01`` soft sense
+   * - 61:46
+     - command tag
+   * - 45:42
+     - die
+   * - 41:28
+     - block
+   * - 27:16
+     - page
+   * - 15:10
+     - retry step (voltage-shift index)
+   * - 9:4
+     - soft-sense offset, two's complement, zero for a hard retry
+   * - 3:1
+     - sense index within the soft sequence, zero for a hard retry
+   * - 0
+     - last sense of the soft sequence, zero for a hard retry
+
+The channel sequencer presents on ``chN_sense_*`` the data of soft senses
+only, in the order in which it accepted their commands, 1024 beats a sense.
+Data of hard retries go to the hard decoder by the channel's own path.
+
+Soft maps
+---------
+
+A soft sequence of S senses (S from the ``SOFT`` register, 3 to 7) senses the
+same page at offsets ``(k - floor(S/2)) * DELTA`` for k = 0 to S-1, in rising
+order. Beat j of a sense carries codeword bits 32j+31 to 32j. A map holds one
+bit per codeword bit, and is built as the senses arrive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sense
+     - map bit after it
+   * - first (k = 0)
+     - the sensed bit
+   * - middle
+     - map AND sensed bit
+   * - last (k = S-1)
+     - map XOR sensed bit
+
+A cell's read value rises with the read voltage, so for a well-behaved cell
+the senses read ``0..01..1``, and the map bit is 1 exactly when the senses
+disagree (a weak bit) and 0 when they all agree. For S = 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - senses (k = 0, 1, 2)
+     - 000
+     - 001
+     - 011
+     - 111
+     - 010
+     - 100
+     - 101
+     - 110
+   * - map bit
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+
+The last four are not monotonic, and the soft decoder takes them as they are.
+Egress beat w of a map carries codeword bits 128w+127 to 128w. A map leaves
+as 256 consecutive beats with ``egr_first`` on beat 0 and ``egr_last`` on
+beat 255, and maps are never interleaved on ``egr_*``. The order of maps
+between channels is free.
+
+Registers
+---------
+
+Registers are written by configuration packets only and take effect for every
+packet that follows the write on ``rpt_data``.
+
+.. list-table:: Partition registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x00
+     - ``RETRY``
+     - 5:0 ``DEFAULT_STEP``, 13:8 ``LAST_STEP``
+     - 0, 63
+     - first step with no shift history; last index of the retry table
+   * - 0x01
+     - ``SOFT``
+     - 3:0 ``MAX_HARD``, 15:4 ``SOFT_WEIGHT``, 18:16 ``SENSES``, 22:20 ``DELTA``
+     - 8, 0xFFF, 3, 2
+     - hard retries before a soft sequence; syndrome weight at or above which
+       a failure goes to soft sensing; senses a soft sequence (values below 3
+       are taken as 3); offset step
+   * - 0x02
+     - ``AGING``
+     - 3:0 ``AGING_SHIFT``
+     - 4
+     - a waiting context rises one aging class every 2^(AGING_SHIFT+4) cycles
+
+.. list-table:: Spine registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x80
+     - ``CHANNEL_ENABLE``
+     - 15:0
+     - 0xFFFF
+     - a report for a disabled channel is returned with reason ``10``
+
+Contexts
+--------
+
+A partition holds ``CONTEXTS`` contexts (64 to 128), ``CONTEXTS/32`` for each
+of its 32 dies (die d of the odd channel is partition die 16+d). A context is
+found by die and command tag.
+
+.. list-table:: Report handling, in the order of the packets
+   :header-rows: 1
+
+   * - report
+     - context with the same die and tag
+     - outcome
+   * - failure
+     - none, and the die has a free context
+     - allocate it; step from the shift history of (die, zone) if valid, else
+       ``DEFAULT_STEP``; hard retries 0; soft if the syndrome weight is at or
+       above ``SOFT_WEIGHT``, else hard; the context becomes ready
+   * - failure
+     - none, and no free context
+     - reject, reason ``00``
+   * - failure
+     - waiting for its report
+     - step = last retry step + 1 (0 after ``LAST_STEP``); hard retries + 1;
+       soft if that count reaches ``MAX_HARD`` or the weight is at or above
+       ``SOFT_WEIGHT``, else hard; ready again
+   * - pass
+     - waiting for its report
+     - free the context; write the report's last retry step to the shift
+       history of (die, zone)
+   * - pass
+     - none
+     - write the shift history only
+   * - either
+     - ready, or in a soft sequence
+     - reject, reason ``01``; the context is unchanged
+
+A report whose matching context is picked in the same cycle is therefore
+rejected, because the context was ready when the report was checked.
+
+The shift history is cleared (no entry valid) by a sweep of 256 cycles after
+every reset. A first failure reads the entry as left by every earlier report
+on the link, including a pass report in the cycle just before it.
+
+Scheduling
+----------
+
+A die of the partition is eligible for a pick when it is not reserved, its
+registered ``die_ready`` is high, its channel's command queue has a free
+credit and no soft continuation is pending on that channel, and it has a ready
+context that may go: a hard head always, a soft head only while its channel
+has a free map buffer and has seen ``chN_sense_idle`` high since reset.
+
+Each die has two heads, its oldest ready hard context and its oldest ready
+soft one. Every cycle the scheduler picks at most one die: the eligible head
+of the highest aging class, and among equal classes the next die after the
+last one picked, in round-robin order. The pick reserves the die, takes a map
+buffer for a soft head, and sends the context's first command. A ready
+context rises one aging class (0 to 3) for each aging period that it waits.
+
+Where a soft head of class 3 finds no free map buffer, its channel's next free
+buffer is held for that die, and until that soft head is picked the die takes
+no hard pick and no other die of the channel takes a soft pick.
+
+A hard retry reserves its die until its command has been accepted on the
+channel and the registered ``die_ready`` of the die has then been seen low.
+The sequencer must drive ``die_ready`` low within 16 cycles of accepting a
+hard command and hold it low for at least two cycles. A soft sequence
+reserves its die until the last beat of its last sense is merged; at that
+beat the die is released and the context is freed. The die can be picked
+again in the cycle after its release, at the earliest.
+
+The context of a soft sequence is freed when its map is complete. Upstream
+counts it as closed when the last beat of its map has been transferred on
+``egr_*``.
+
+Each channel has a command queue of four entries. A soft sequence sends its S
+commands in order; its commands after the first take the channel's credits
+ahead of new picks.
+
+Reset
+-----
+
+``rst_n`` is synchronized in the spine and reaches the partitions through the
+spine's pipeline. While the block is in reset, and until every partition has
+finished its shift-history sweep, ``rpt_ready`` is low; ``chN_cmd_valid``,
+``rpt_reject_valid`` and ``egr_valid`` are low; and sense beats are dropped.
+A reset clears every context, reservation, queue and map buffer. After reset,
+a channel drops its sense beats and takes no soft pick until its
+``chN_sense_idle`` has been seen high, since the sequencer is not reset with
+the block and may still return data of soft senses sent before the reset.
+
+Timing at the ports
+-------------------
+
+Latency: a failure report accepted on ``rpt_*`` for an idle die of a free
+channel, with an empty report queue and no older eligible context in its
+partition, gives its command on ``chN_cmd_*`` at most 14 cycles later (nine
+as built, see the plan).
+
+Throughput: the partitions take one packet a cycle. Rejects return up the
+spine through small FIFOs at the stations, and where rejects of partitions in
+different rows meet at a station, the spine stops the broadcast until the
+FIFOs have room again, so that no reject is lost. Only then does the report
+queue hold reports; it takes one every cycle and gives one every two cycles
+while it is not empty. ``rpt_ready`` falls while the queue has fewer than 16
+free entries. Egress gives a map beat in every cycle that ``egr_ready`` is
+high while a finished map is waiting.
