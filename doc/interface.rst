@@ -33,8 +33,9 @@ Top-level ports
      - scan shift enable, low in function
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
-     - top-level scan chains
+     - 136
+     - scan chains: 0 to 7 are the spine's own, and 8 + 16p + c is chain c of
+       part p, since no chain crosses a level
    * - ``rpt_valid``, ``rpt_ready``
      - in, out
      - 1
@@ -313,7 +314,9 @@ Registers
 ---------
 
 Registers are written by configuration packets only and take effect for every
-packet that follows the write on ``rpt_data``.
+packet that follows the write on ``rpt_data``. A context takes ``SENSES`` and ``DELTA`` when
+its report is handled, so a later write does not change a context that is
+already ready. ``AGING`` takes effect at the next aging tick.
 
 .. list-table:: Partition registers
    :header-rows: 1
@@ -411,13 +414,18 @@ has a free map buffer and has seen ``chN_sense_idle`` high since reset.
 Each die has two heads, its oldest ready hard context and its oldest ready
 soft one. Every cycle the scheduler picks at most one die: the eligible head
 of the highest aging class, and among equal classes the next die after the
-last one picked, in round-robin order. The pick reserves the die, takes a map
+last one picked, in round-robin order. Where both heads of the picked die are
+eligible, the higher class goes, and the older one among equals. The pick reserves the die, takes a map
 buffer for a soft head, and sends the context's first command. A ready
-context rises one aging class (0 to 3) for each aging period that it waits.
+context rises one aging class (0 to 3) at each tick of a free-running aging
+counter with a period of 2^(AGING_SHIFT+4) cycles, so its first rise comes 1
+to 2^(AGING_SHIFT+4) cycles after it turns ready.
 
 Where a soft head of class 3 finds no free map buffer, its channel's next free
 buffer is held for that die, and until that soft head is picked the die takes
-no hard pick and no other die of the channel takes a soft pick.
+no hard pick and no other die of the channel takes a soft pick. A channel has
+one such hold at a time, and dies waiting for it take it in round-robin
+order.
 
 A hard retry reserves its die until its command has been accepted on the
 channel and the registered ``die_ready`` of the die has then been seen low.
@@ -438,6 +446,7 @@ ahead of new picks.
 Reset
 -----
 
+``rst_n`` must be held low for at least 8 cycles of a running clock.
 ``rst_n`` is synchronized in the spine and reaches the partitions through the
 spine's pipeline. While the block is in reset, and until every partition has
 finished its shift-history sweep, ``rpt_ready`` is low; ``chN_cmd_valid``,
@@ -459,7 +468,8 @@ Throughput: the partitions take one packet a cycle. Rejects return up the
 spine through small FIFOs at the stations, and where rejects of partitions in
 different rows meet at a station, the spine stops the broadcast until the
 FIFOs have room again, so that no reject is lost. Only then does the report
-queue hold reports; it takes one every cycle and gives one every two cycles
-while it is not empty. ``rpt_ready`` falls while the queue has fewer than 16
-free entries. Egress gives a map beat in every cycle that ``egr_ready`` is
+queue hold reports. Its SRAMs are single-port, so while it holds reports it
+makes one access a cycle, a push or a pop, and with reports arriving at full
+rate it gives one report every two cycles. ``rpt_ready`` falls while the
+queue has fewer than 16 free entries. Egress gives a map beat in every cycle that ``egr_ready`` is
 high while a finished map is waiting.
