@@ -256,6 +256,11 @@ Sense commands
 
 The channel sequencer presents on ``chN_sense_*`` the data of soft senses
 only, in the order in which it accepted their commands, 1024 beats a sense.
+It runs the commands of one die in the order it accepted them, and drives a
+die's ``die_ready`` low only for this block's commands or while the die is
+busy with other work before a command is accepted. ``chN_sense_idle`` is high
+only in a cycle with no sense beat, and only when every soft command it has
+accepted has delivered all its data.
 Data of hard retries go to the hard decoder by the channel's own path.
 
 Soft maps
@@ -409,7 +414,8 @@ A die of the partition is eligible for a pick when it is not reserved, its
 registered ``die_ready`` is high, its channel's command queue has a free
 credit and no soft continuation is pending on that channel, and it has a ready
 context that may go: a hard head always, a soft head only while its channel
-has a free map buffer and has seen ``chN_sense_idle`` high since reset.
+has a free map buffer. A channel takes no pick at all, hard or soft, until
+it has seen ``chN_sense_idle`` high after a reset.
 
 Each die has two heads, its oldest ready hard context and its oldest ready
 soft one. Every cycle the scheduler picks at most one die: the eligible head
@@ -452,9 +458,15 @@ spine's pipeline. While the block is in reset, and until every partition has
 finished its shift-history sweep, ``rpt_ready`` is low; ``chN_cmd_valid``,
 ``rpt_reject_valid`` and ``egr_valid`` are low; and sense beats are dropped.
 A reset clears every context, reservation, queue and map buffer. After reset,
-a channel drops its sense beats and takes no soft pick until its
+a channel drops its sense beats and takes no pick until its
 ``chN_sense_idle`` has been seen high, since the sequencer is not reset with
-the block and may still return data of soft senses sent before the reset.
+the block and may still return data of soft senses sent before the reset, and
+a hard command could otherwise reach a die that still has such senses queued.
+Upstream counts every open read as closed at a reset. A failure decoded after
+the reset for a read whose context was lost is a first failure, and its step
+comes from the shift history. The 256-cycle sweep outlasts the 16-cycle bound
+on ``die_ready`` after a hard command, so every hard command accepted before
+the reset has started before the first pick after it.
 
 Timing at the ports
 -------------------
