@@ -177,3 +177,42 @@ Cases of the second reading
        -35 ps. The partition keeps its own port buffers and its channel pins
        connect straight to the block ports.
      - partition SDC; flat timing across both levels (open)
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models of the protocol (see the protocol models note) were run
+before the scheduler and context RTL were written. Each counterexample is a
+bench test of that note's table (P1 to P6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - M1
+     - After a reset in mid-traffic a hard command goes to a die whose soft
+       senses from before the reset are still queued in the sequencer, which
+       is not reset.
+     - serious
+     - A channel takes no pick at all, hard or soft, until it has seen
+       ``chN_sense_idle`` high after the reset.
+     - P1 (open in the bench); ``reset``
+   * - M2
+     - Two first failures for one die in consecutive cycles take the same
+       slot when the slot is marked only at the context-write stage.
+     - serious
+     - A first failure marks its slot, with its tag, in the lookup stage, and
+       a pass frees its slot there.
+     - P2 (open in the bench); ``burst``
+   * - M3
+     - A failure decoded after a reset for a read whose context was lost has
+       no rule for its step.
+     - minor
+     - It is a first failure, with its step from the shift history, and
+       upstream counts every open read as closed at a reset.
+     - P4 (open in the bench); ``reset``
