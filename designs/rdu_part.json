@@ -1,0 +1,73 @@
+{
+  "top": "rdu_part",
+  "files": [
+    "rtl/rdu_sram_256x128.sv",
+    "rtl/rdu_sram_256x32.sv",
+    "rtl/rdu_regfile_128x64.sv",
+    "rtl/rdu_clock_gate.sv",
+    "rtl/shift_history.sv",
+    "rtl/ctx_store.sv",
+    "rtl/part_ingress.sv",
+    "rtl/scheduler.sv",
+    "rtl/cmd_formatter.sv",
+    "rtl/softbit_merge.sv",
+    "rtl/part_egress.sv",
+    "rtl/rdu_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "twill_rdu_tb",
+    "files": [
+      "rtl/rdu_sram_256x64.sv",
+      "rtl/rdu_reset_sync.sv",
+      "rtl/rdu_config.sv",
+      "rtl/rdu_ingress.sv",
+      "rtl/rdu_reject.sv",
+      "rtl/rdu_spine_station.sv",
+      "rtl/rdu_egress.sv",
+      "rtl/twill_rdu.sv",
+      "tb/twill_rdu_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rdu_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rdu_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_dispatch_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
