@@ -5,6 +5,8 @@
     "rtl/rdu_sram_256x32.sv",
     "rtl/rdu_regfile_128x64.sv",
     "rtl/rdu_clock_gate.sv",
+    "rtl/register_fifo.sv",
+    "rtl/die_slots.sv",
     "rtl/shift_history.sv",
     "rtl/ctx_store.sv",
     "rtl/part_ingress.sv",
@@ -32,6 +34,8 @@
     "files": [
       "rtl/rdu_sram_256x64.sv",
       "rtl/rdu_reset_sync.sv",
+      "rtl/rdu_fifo.sv",
+      "rtl/rdu_map_arbiter.sv",
       "rtl/rdu_config.sv",
       "rtl/rdu_ingress.sv",
       "rtl/rdu_reject.sv",
