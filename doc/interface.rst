@@ -161,7 +161,9 @@ ports are:
      - the shift-history clearing sweep has finished since reset
 
 Every spine-side port is registered inside the partition. ``bc_valid`` has no
-ready: a partition takes one packet in every cycle.
+ready: a partition takes one packet in every cycle. A reject on ``rej_valid``
+follows its packet's ``bc_valid`` by at most 6 cycles, because the spine sizes
+its reject FIFO for that bound.
 
 Packets on ``rpt_data``
 -----------------------
@@ -482,6 +484,8 @@ different rows meet at a station, the spine stops the broadcast until the
 FIFOs have room again, so that no reject is lost. Only then does the report
 queue hold reports. Its SRAMs are single-port, so while it holds reports it
 makes one access a cycle, a push or a pop, and with reports arriving at full
-rate it gives one report every two cycles. ``rpt_ready`` falls while the
-queue has fewer than 16 free entries. Egress gives a map beat in every cycle that ``egr_ready`` is
+rate it alternates a push and a pop, so ``rpt_ready`` is also low in every
+other cycle while the queue drains under input. ``rpt_ready`` falls while the
+queue has fewer than 16 free entries. A queue that receives nothing drains at
+one report a cycle. Egress gives a map beat in every cycle that ``egr_ready`` is
 high while a finished map is waiting.
