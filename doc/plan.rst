@@ -114,9 +114,13 @@ Spine units
        the reserved kind into the reject path at the north end.
      - flops
    * - ``rdu_reject``
-     - Reject path from the partitions up the spine to ``rpt_reject_*``, with
-       small FIFOs at the stations. Stops the broadcast while a FIFO is full,
-       so that no reject is lost.
+     - Reject path from the partitions up the spine to ``rpt_reject_*``. The
+       middle station registers the rejects of rows 0 and 1, and one merge
+       FIFO of 16 entries at the north end takes up to nine rejects a cycle
+       (eight partitions and the spine's own). The broadcast stops as soon as
+       the FIFO could not absorb every reject still possible from packets in
+       flight, which rests on a partition giving its reject within 6 cycles
+       of its packet, so that no reject is lost.
      - flops
    * - ``rdu_spine_station``
      - One pipeline stage of the broadcast, the egress chain and the reject
