@@ -42,14 +42,24 @@
   "bench": {
     "top": "twill_rdu_tb",
     "files": [
+      "model/rdu_model_pkg.sv",
       "tb/twill_rdu_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=burst +seed=1",
+      "+test=reset +seed=1",
+      "+test=config +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=interleave +seed=1",
+      "+test=reject +seed=1",
+      "+test=aging +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rdu_model_pkg.sv",

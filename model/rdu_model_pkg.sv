@@ -1,0 +1,520 @@
+package rdu_model_pkg;
+
+  // PACKET KINDS AND REJECT REASONS
+  localparam logic [1:0] KIND_FAILURE = 2'b00;
+  localparam logic [1:0] KIND_PASS = 2'b01;
+  localparam logic [1:0] KIND_CONFIG = 2'b10;
+  localparam logic [1:0] KIND_RESERVED = 2'b11;
+
+  localparam logic [1:0] REASON_NO_CONTEXT = 2'b00;
+  localparam logic [1:0] REASON_UNEXPECTED = 2'b01;
+  localparam logic [1:0] REASON_DISABLED = 2'b10;
+  localparam logic [1:0] REASON_KIND = 2'b11;
+
+  localparam logic [1:0] COMMAND_HARD = 2'b00;
+  localparam logic [1:0] COMMAND_SOFT = 2'b01;
+
+  // REGISTER ADDRESSES
+  localparam logic [7:0] ADDRESS_RETRY = 8'h00;
+  localparam logic [7:0] ADDRESS_SOFT = 8'h01;
+  localparam logic [7:0] ADDRESS_AGING = 8'h02;
+  localparam logic [7:0] ADDRESS_CHANNEL_ENABLE = 8'h80;
+
+  localparam int CHANNELS = 16;
+  localparam int DIES = 16;
+  localparam int ZONES = 8;
+  localparam int BEATS_PER_SENSE = 1024;
+  localparam int BEATS_PER_MAP = 256;
+
+  typedef enum int {
+    STATE_READY,
+    STATE_WAITING,
+    STATE_SENSING,
+    STATE_MAP
+  } context_state_e;
+
+  typedef enum int {
+    OUTCOME_CONFIG,
+    OUTCOME_ALLOCATED,
+    OUTCOME_RETRY,
+    OUTCOME_FREED,
+    OUTCOME_HISTORY,
+    OUTCOME_REJECTED
+  } outcome_e;
+
+  // PACKET BUILDERS
+  function automatic logic [127:0] report_packet(logic [1:0] kind, logic [15:0] tag, logic [3:0] channel,
+                                                 logic [3:0] die, logic [13:0] block, logic [11:0] page,
+                                                 logic [11:0] weight, logic [5:0] last_step);
+    logic [127:0] packet;
+    packet = '0;
+    packet[127:126] = kind;
+    packet[125:110] = tag;
+    packet[109:106] = channel;
+    packet[105:102] = die;
+    packet[101:88] = block;
+    packet[87:76] = page;
+    packet[75:64] = weight;
+    packet[63:58] = last_step;
+    return packet;
+  endfunction
+
+  function automatic logic [127:0] config_packet(logic [7:0] address, logic [31:0] data);
+    logic [127:0] packet;
+    packet = '0;
+    packet[127:126] = KIND_CONFIG;
+    packet[119:112] = address;
+    packet[31:0] = data;
+    return packet;
+  endfunction
+
+  function automatic logic [27:0] reject_word(logic [1:0] reason, logic [127:0] packet);
+    return {reason, packet[127:126], packet[125:110], packet[109:106], packet[105:102]};
+  endfunction
+
+  function automatic string describe_reject(logic [27:0] word);
+    return $sformatf("reason %0d kind %0d tag %h channel %0d die %0d",
+                     word[27:26], word[25:24], word[23:8], word[7:4], word[3:0]);
+  endfunction
+
+  function automatic string describe_command(logic [63:0] word);
+    return $sformatf("kind %0d tag %h die %0d block %h page %h step %0d offset %0d index %0d last %0d",
+                     word[63:62], word[61:46], word[45:42], word[41:28], word[27:16], word[15:10],
+                     $signed(word[9:4]), word[3:1], word[0]);
+  endfunction
+
+  // SENSE DATA
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h85eb_ca6b;
+    value = value ^ (value >> 13);
+    value = value * 32'hc2b2_ae35;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  // Each bit is a cell_bits with two random thresholds, so reads rise with the offset, plus
+  // sparse noise that gives the non-monotonic patterns of the soft map table.
+  function automatic logic [31:0] sense_word(logic [15:0] tag, logic [13:0] block, logic [11:0] page,
+                                             logic [5:0] offset, int beat);
+    logic [31:0] cell_bits;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] noise;
+    logic [31:0] word;
+    cell_bits = mix({tag, 2'b01, block}) ^ mix({page, 10'(beat), 10'h2a5});
+    low = mix(cell_bits ^ 32'h0000_0001);
+    high = mix(cell_bits ^ 32'h0000_0002);
+    noise = mix(cell_bits ^ {8'h5a, 18'h0, offset});
+    if ($signed(offset) < 0)
+      word = low & high;
+    else if (offset == 0)
+      word = low;
+    else
+      word = low | high;
+    return word ^ (noise & (noise >> 5) & (noise >> 11));
+  endfunction
+
+  function automatic logic [5:0] soft_offset(int senses, logic [2:0] delta, int index);
+    return 6'((index - senses / 2) * int'(delta));
+  endfunction
+
+  // CONTEXT
+  class rdu_context;
+    logic [3:0] channel;
+    logic [3:0] die;
+    logic [15:0] tag;
+    logic [13:0] block;
+    logic [11:0] page;
+    logic [5:0] step;
+    int hard_count;
+    bit is_soft;
+    int senses;
+    logic [2:0] delta;
+    context_state_e state;
+    int next_index;
+    int senses_done;
+    longint ready_cycle;
+    longint first_command_cycle;
+
+    function logic [63:0] command_word(int index);
+      logic [63:0] word;
+      word = '0;
+      word[63:62] = is_soft ? COMMAND_SOFT : COMMAND_HARD;
+      word[61:46] = tag;
+      word[45:42] = die;
+      word[41:28] = block;
+      word[27:16] = page;
+      word[15:10] = step;
+      if (is_soft) begin
+        word[9:4] = soft_offset(senses, delta, index);
+        word[3:1] = 3'(index);
+        word[0] = (index == senses - 1);
+      end
+      return word;
+    endfunction
+
+    function logic [127:0] map_word(int word_index);
+      logic [127:0] result;
+      for (int part = 0; part < 4; part++) begin
+        int beat;
+        logic [31:0] bits;
+        beat = 4 * word_index + part;
+        bits = sense_word(tag, block, page, soft_offset(senses, delta, 0), beat);
+        for (int index = 1; index < senses - 1; index++)
+          bits = bits & sense_word(tag, block, page, soft_offset(senses, delta, index), beat);
+        bits = bits ^ sense_word(tag, block, page, soft_offset(senses, delta, senses - 1), beat);
+        result[32*part +: 32] = bits;
+      end
+      return result;
+    endfunction
+
+    function string name();
+      return $sformatf("ch%0d die %0d tag %h", channel, die, tag);
+    endfunction
+  endclass
+
+  // MODEL
+  class rdu_model;
+    int contexts_per_die;
+
+    // registers
+    logic [5:0] default_step;
+    logic [5:0] last_step;
+    logic [3:0] max_hard;
+    logic [11:0] soft_weight;
+    logic [2:0] senses_field;
+    logic [2:0] delta;
+    logic [3:0] aging_shift;
+    logic [15:0] channel_enable;
+
+    logic [5:0] history_step [CHANNELS][DIES][ZONES];
+    bit history_valid [CHANNELS][DIES][ZONES];
+
+    rdu_context contexts [logic [23:0]];
+    int live [CHANNELS][DIES];
+    int soft_live [CHANNELS];
+
+    // die reservations as seen at the pins
+    rdu_context owner [CHANNELS][DIES];
+    bit awaiting_low [CHANNELS][DIES];
+    longint released_cycle [CHANNELS][DIES];
+    bit soft_allowed [CHANNELS];
+
+    logic [27:0] expected_rejects [$];
+    longint expected_reject_cycles [$];
+
+    int commands_hard;
+    int commands_soft;
+    int maps_done;
+    int rejects_seen;
+
+    function new(int contexts);
+      contexts_per_die = contexts / 32;
+      reset();
+      commands_hard = 0;
+      commands_soft = 0;
+      maps_done = 0;
+      rejects_seen = 0;
+    endfunction
+
+    function void reset();
+      default_step = 6'd0;
+      last_step = 6'd63;
+      max_hard = 4'd8;
+      soft_weight = 12'hfff;
+      senses_field = 3'd3;
+      delta = 3'd2;
+      aging_shift = 4'd4;
+      channel_enable = 16'hffff;
+      contexts.delete();
+      expected_rejects.delete();
+      expected_reject_cycles.delete();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        soft_allowed[channel] = 1'b0;
+        soft_live[channel] = 0;
+        for (int die = 0; die < DIES; die++) begin
+          live[channel][die] = 0;
+          owner[channel][die] = null;
+          awaiting_low[channel][die] = 1'b0;
+          released_cycle[channel][die] = -1;
+          for (int zone = 0; zone < ZONES; zone++) begin
+            history_step[channel][die][zone] = 6'd0;
+            history_valid[channel][die][zone] = 1'b0;
+          end
+        end
+      end
+    endfunction
+
+    function int soft_senses();
+      return (senses_field < 3) ? 3 : int'(senses_field);
+    endfunction
+
+    function int aging_period();
+      return 1 << (int'(aging_shift) + 4);
+    endfunction
+
+    function rdu_context find(logic [3:0] channel, logic [3:0] die, logic [15:0] tag);
+      logic [23:0] key;
+      key = {channel, die, tag};
+      if (contexts.exists(key))
+        return contexts[key];
+      return null;
+    endfunction
+
+    function void release_context(rdu_context entry);
+      contexts.delete({entry.channel, entry.die, entry.tag});
+      live[entry.channel][entry.die]--;
+      if (entry.is_soft)
+        soft_live[entry.channel]--;
+    endfunction
+
+    function void expect_reject(logic [1:0] reason, logic [127:0] packet, longint cycle);
+      expected_rejects.push_back(reject_word(reason, packet));
+      expected_reject_cycles.push_back(cycle);
+    endfunction
+
+    function void write_register(logic [7:0] address, logic [31:0] data);
+      case (address)
+        ADDRESS_RETRY: begin
+          default_step = data[5:0];
+          last_step = data[13:8];
+        end
+        ADDRESS_SOFT: begin
+          max_hard = data[3:0];
+          soft_weight = data[15:4];
+          senses_field = data[18:16];
+          delta = data[22:20];
+        end
+        ADDRESS_AGING: aging_shift = data[3:0];
+        ADDRESS_CHANNEL_ENABLE: channel_enable = data[15:0];
+        default: ;
+      endcase
+    endfunction
+
+    function void make_soft(rdu_context entry);
+      soft_live[entry.channel]++;
+      entry.is_soft = 1'b1;
+      entry.senses = soft_senses();
+      entry.delta = delta;
+    endfunction
+
+    // Reports take effect in link order at the cycle they are accepted on rpt_*.
+    function outcome_e accept(logic [127:0] packet, longint cycle, output rdu_context touched);
+      logic [1:0] kind;
+      logic [3:0] channel;
+      logic [3:0] die;
+      logic [15:0] tag;
+      logic [2:0] zone;
+      logic [11:0] weight;
+      logic [5:0] report_step;
+      rdu_context entry;
+
+      touched = null;
+      kind = packet[127:126];
+      if (kind == KIND_CONFIG) begin
+        write_register(packet[119:112], packet[31:0]);
+        return OUTCOME_CONFIG;
+      end
+
+      if (kind == KIND_RESERVED) begin
+        expect_reject(REASON_KIND, packet, cycle);
+        return OUTCOME_REJECTED;
+      end
+
+      tag = packet[125:110];
+      channel = packet[109:106];
+      die = packet[105:102];
+      zone = packet[101:99];
+      weight = packet[75:64];
+      report_step = packet[63:58];
+      entry = find(channel, die, tag);
+      touched = entry;
+      if (!channel_enable[channel]) begin
+        expect_reject(REASON_DISABLED, packet, cycle);
+        return OUTCOME_REJECTED;
+      end
+
+      // failure report
+      if (kind == KIND_FAILURE) begin
+        if (entry == null) begin
+          if (live[channel][die] >= contexts_per_die) begin
+            expect_reject(REASON_NO_CONTEXT, packet, cycle);
+            return OUTCOME_REJECTED;
+          end
+          entry = new();
+          entry.channel = channel;
+          entry.die = die;
+          entry.tag = tag;
+          entry.block = packet[101:88];
+          entry.page = packet[87:76];
+          entry.step = history_valid[channel][die][zone] ? history_step[channel][die][zone] : default_step;
+          entry.hard_count = 0;
+          entry.is_soft = 1'b0;
+          if (weight >= soft_weight)
+            make_soft(entry);
+          entry.state = STATE_READY;
+          entry.next_index = 0;
+          entry.senses_done = 0;
+          entry.ready_cycle = cycle;
+          entry.first_command_cycle = -1;
+          contexts[{channel, die, tag}] = entry;
+          live[channel][die]++;
+          touched = entry;
+          return OUTCOME_ALLOCATED;
+        end
+        if (entry.state != STATE_WAITING) begin
+          expect_reject(REASON_UNEXPECTED, packet, cycle);
+          return OUTCOME_REJECTED;
+        end
+        entry.step = (report_step >= last_step) ? 6'd0 : report_step + 6'd1;
+        entry.hard_count++;
+        if (entry.hard_count >= int'(max_hard) || weight >= soft_weight)
+          make_soft(entry);
+        entry.state = STATE_READY;
+        entry.ready_cycle = cycle;
+        return OUTCOME_RETRY;
+      end
+
+      // pass report
+      if (entry != null && entry.state != STATE_WAITING) begin
+        expect_reject(REASON_UNEXPECTED, packet, cycle);
+        return OUTCOME_REJECTED;
+      end
+      history_step[channel][die][zone] = report_step;
+      history_valid[channel][die][zone] = 1'b1;
+      if (entry == null)
+        return OUTCOME_HISTORY;
+      release_context(entry);
+      return OUTCOME_FREED;
+    endfunction
+
+    // A command transferred on channel N, checked against the context it names.
+    function string command(int channel, logic [63:0] word, longint cycle);
+      rdu_context entry;
+      logic [63:0] expected;
+      int index;
+
+      entry = find(4'(channel), word[45:42], word[61:46]);
+      if (entry == null)
+        return $sformatf("ch%0d command for no live context: %s", channel, describe_command(word));
+
+      if (entry.state == STATE_SENSING) begin
+        index = entry.next_index;
+        if (owner[channel][entry.die] != entry)
+          return $sformatf("%s soft continuation while its die is not held by it", entry.name());
+      end else begin
+        if (entry.state != STATE_READY)
+          return $sformatf("%s command while the context is not ready (second command for step %0d?): %s",
+                           entry.name(), entry.step, describe_command(word));
+        if (owner[channel][entry.die] != null)
+          return $sformatf("%s command while die %0d is reserved by tag %h", entry.name(), entry.die,
+                           owner[channel][entry.die].tag);
+        if (released_cycle[channel][entry.die] >= cycle)
+          return $sformatf("%s command in the cycle the die was released", entry.name());
+        if (entry.is_soft && !soft_allowed[channel])
+          return $sformatf("%s soft command before ch%0d_sense_idle was seen high after reset",
+                           entry.name(), channel);
+        index = 0;
+      end
+
+      expected = entry.command_word(index);
+      if (word !== expected)
+        return $sformatf("%s command mismatch: seen %s, expected %s", entry.name(), describe_command(word),
+                         describe_command(expected));
+
+      if (entry.is_soft) begin
+        if (index == 0) begin
+          owner[channel][entry.die] = entry;
+          entry.state = STATE_SENSING;
+          entry.first_command_cycle = cycle;
+          commands_soft++;
+        end
+        entry.next_index = index + 1;
+      end else begin
+        owner[channel][entry.die] = entry;
+        awaiting_low[channel][entry.die] = 1'b1;
+        entry.state = STATE_WAITING;
+        entry.first_command_cycle = cycle;
+        commands_hard++;
+      end
+      return "";
+    endfunction
+
+    // A hard retry holds its die until die_ready is seen low after the command.
+    function void die_ready_sample(int channel, logic [15:0] die_ready, longint cycle);
+      for (int die = 0; die < DIES; die++) begin
+        if (awaiting_low[channel][die] && die_ready[die] === 1'b0) begin
+          awaiting_low[channel][die] = 1'b0;
+          owner[channel][die] = null;
+          released_cycle[channel][die] = cycle;
+        end
+      end
+    endfunction
+
+    // The last beat of one sense has been presented on chN_sense_*.
+    function string sense_done(int channel, logic [3:0] die, logic [15:0] tag, int index, longint cycle);
+      rdu_context entry;
+      entry = find(4'(channel), die, tag);
+      if (entry == null || entry.state != STATE_SENSING)
+        return "";
+      if (index != entry.senses_done)
+        return $sformatf("%s sense %0d completed out of order", entry.name(), index);
+      entry.senses_done++;
+      if (entry.senses_done == entry.senses) begin
+        entry.state = STATE_MAP;
+        if (owner[channel][die] == entry) begin
+          owner[channel][die] = null;
+          released_cycle[channel][die] = cycle;
+        end
+      end
+      return "";
+    endfunction
+
+    function string map_begin(int channel, int die, logic [15:0] tag, output rdu_context entry);
+      entry = find(4'(channel), 4'(die), tag);
+      if (entry == null)
+        return $sformatf("map for ch%0d die %0d tag %h, which has no live context", channel, die, tag);
+      if (entry.state != STATE_MAP)
+        return $sformatf("%s map leaves before all %0d senses were returned (%0d)", entry.name(),
+                         entry.senses, entry.senses_done);
+      return "";
+    endfunction
+
+    function void map_end(rdu_context entry);
+      release_context(entry);
+      maps_done++;
+    endfunction
+
+    function string reject(logic [27:0] word);
+      foreach (expected_rejects[index]) begin
+        if (expected_rejects[index] == word) begin
+          expected_rejects.delete(index);
+          expected_reject_cycles.delete(index);
+          rejects_seen++;
+          return "";
+        end
+      end
+      return $sformatf("unexpected reject: %s", describe_reject(word));
+    endfunction
+
+    function string overdue_reject(longint cycle, longint limit);
+      if (expected_rejects.size() > 0 && cycle - expected_reject_cycles[0] > limit)
+        return $sformatf("reject not returned within %0d cycles: %s", limit, describe_reject(expected_rejects[0]));
+      return "";
+    endfunction
+
+    function int live_total();
+      return contexts.num();
+    endfunction
+
+    function bit any_reserved();
+      for (int channel = 0; channel < CHANNELS; channel++)
+        for (int die = 0; die < DIES; die++)
+          if (owner[channel][die] != null)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+  endclass
+
+endpackage
