@@ -166,7 +166,7 @@ Cases of the second reading
      - A soft head of the top aging class that finds no free buffer holds its
        channel's next free buffer, and its die takes no hard pick until it is
        picked.
-     - ``workload``: an aged soft context with hard retries of its die
+     - ``aging``: an aged soft context with hard retries of its die
        arriving behind it
    * - C4
      - A slot clocked 35 ps later than the mean sees channel inputs change

@@ -99,7 +99,8 @@ Top-level ports
 
 Channels 0 to 7 are on the west edge and 8 to 15 on the east edge, in order
 from the south. Every top-level port except ``clk`` and ``rst_n`` is
-synchronous to ``clk``.
+synchronous to ``clk``. On ``chN_cmd_*`` and ``egr_*`` the block holds valid and data
+unchanged from the cycle valid rises until the transfer.
 
 Partition ports
 ---------------
@@ -227,7 +228,8 @@ Returned reports
      - die
 
 Every accepted report leaves either its effect or exactly one reject. A
-configuration write is never rejected.
+configuration write is never rejected. A packet of the reserved kind is
+returned with its tag, channel and die read from the report's positions.
 
 Sense commands
 --------------
@@ -312,7 +314,8 @@ disagree (a weak bit) and 0 when they all agree. For S = 3:
      - 1
 
 The last four are not monotonic, and the soft decoder takes them as they are.
-Egress beat w of a map carries codeword bits 128w+127 to 128w. A map leaves
+Egress beat w of a map carries codeword bits 128w+127 to 128w. The order of
+maps is free, within a channel too. A map leaves
 as 256 consecutive beats with ``egr_first`` on beat 0 and ``egr_last`` on
 beat 255, and maps are never interleaved on ``egr_*``. The order of maps
 between channels is free.
@@ -388,7 +391,8 @@ found by die and command tag.
      - reject, reason ``00``
    * - failure
      - waiting for its report
-     - step = last retry step + 1 (0 after ``LAST_STEP``); hard retries + 1;
+     - block and page from the report; step = last retry step + 1 (0 at or
+       after ``LAST_STEP``); hard retries + 1;
        soft if that count reaches ``MAX_HARD`` or the weight is at or above
        ``SOFT_WEIGHT``, else hard; ready again
    * - pass
@@ -438,7 +442,8 @@ order.
 A hard retry reserves its die until its command has been accepted on the
 channel and the registered ``die_ready`` of the die has then been seen low.
 The sequencer must drive ``die_ready`` low within 16 cycles of accepting a
-hard command and hold it low for at least two cycles. A soft sequence
+hard command and hold it low for at least two cycles. While a die is reserved by a soft
+sequence its ``die_ready`` is ignored. A soft sequence
 reserves its die until the last beat of its last sense is merged; at that
 beat the die is released and the context is freed. The die can be picked
 again in the cycle after its release, at the earliest.
@@ -454,7 +459,10 @@ ahead of new picks.
 Reset
 -----
 
-``rst_n`` must be held low for at least 8 cycles of a running clock.
+``rst_n`` must be held low for at least 8 cycles of a running clock. The
+outputs named below are low from the fourth rising edge after ``rst_n`` falls.
+A report accepted in the last 16 cycles before ``rst_n`` falls may be lost
+without a reject.
 ``rst_n`` is synchronized in the spine and reaches the partitions through the
 spine's pipeline. While the block is in reset, and until every partition has
 finished its shift-history sweep, ``rpt_ready`` is low; ``chN_cmd_valid``,
@@ -475,8 +483,9 @@ Timing at the ports
 
 Latency: a failure report accepted on ``rpt_*`` for an idle die of a free
 channel, with an empty report queue and no older eligible context in its
-partition, gives its command on ``chN_cmd_*`` at most 14 cycles later (nine
-as built, see the plan).
+partition, gives its command on ``chN_cmd_*`` at most 14 cycles later,
+counted from the edge that transfers the report to the first edge at which
+``chN_cmd_valid`` is high with that command (8 as built).
 
 Throughput: the partitions take one packet a cycle. Rejects return up the
 spine through small FIFOs at the stations, and where rejects of partitions in
