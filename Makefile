@@ -1,0 +1,115 @@
+BUILD := build
+LEVELS := rdu_part twill_rdu
+STAGES := synth floorplan pdn scan place
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR := flow
+export VT_LIST := R L
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+.PHONY: all ci ci-flow equivalence images clean-flow FORCE
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: $(foreach level,$(LEVELS),place-$(level))
+
+# DESIGNS
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+RTL_rdu_part ?= $(call design_files,rdu_part)
+SDC_rdu_part ?= constraints/rdu_part_func.sdc
+VIEW_SDC_rdu_part ?= constraints/rdu_part_views.sdc
+KIT_MACROS_rdu_part := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+BLACKBOXES_rdu_part :=
+BLOCK_LEFS_rdu_part :=
+BLOCK_LIBS_rdu_part :=
+
+RTL_twill_rdu ?= $(call design_files,twill_rdu)
+SDC_twill_rdu ?= constraints/twill_rdu_func.sdc
+KIT_MACROS_twill_rdu := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram_256x64
+BLACKBOXES_twill_rdu := rdu_part
+BLOCK_LEFS_twill_rdu := $(BUILD)/rdu_part/3_place.lef
+BLOCK_LIBS_twill_rdu := $(BUILD)/rdu_part/3_place_slow.lib
+
+SDC_SOURCES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# Every tool run of a level sees the same description of it.
+level_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) \
+  KIT_MACROS="$(KIT_MACROS_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+  BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
+
+# STAMPS
+# A stage runs again when the content of its inputs changes. Its stamp holds a hash of those files and of
+# the settings above, and is rewritten only when the hash moves, so a file that is only touched rebuilds nothing.
+STAMP_SETTINGS = $(VT_LIST) $(DONT_USE) $(call level_env,$*)
+
+define update_stamp
+@mkdir -p $(@D)/logs
+@{ echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+FLOW_COMMON := flow/common.tcl flow/$$*/config.tcl
+
+$(BUILD)/%/synth.stamp: $$(RTL_$$*) $(SDC_SOURCES) $$(SDC_$$*) tools/synth.tcl $$(BLOCK_LIBS_$$*) FORCE
+	$(update_stamp)
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $(FLOW_COMMON) flow/%/floorplan.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(BLOCK_LEFS_$$*) $$(BLOCK_LIBS_$$*) FORCE
+	$(update_stamp)
+$(BUILD)/%/pdn.stamp: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/%/pdn.tcl FORCE
+	$(update_stamp)
+$(BUILD)/%/scan.stamp: $(BUILD)/%/2_pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/%/scan_swap.tcl FORCE
+	$(update_stamp)
+$(BUILD)/%/place.stamp: $(BUILD)/%/2_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/checks.tcl flow/%/place.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+	$(update_stamp)
+$(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb flow/common.tcl flow/views.tcl $(SDC_SOURCES) FORCE
+	$(update_stamp)
+
+FORCE:
+
+# Files that a stage writes beside its database.
+$(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb ;
+$(BUILD)/%/3_place_slow.lib: $(BUILD)/%/3_place.lef ;
+
+# STAGES
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval pdn-$(level): $(BUILD)/$(level)/2_pdn.odb))
+$(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/2_scan.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
+views-rdu_part: $(BUILD)/rdu_part/3_place.lef
+.PHONY: $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-rdu_part
+
+# The top places the partition as an abstract of its placed layout.
+$(BUILD)/twill_rdu/synth.stamp $(BUILD)/twill_rdu/floorplan.stamp: $(BUILD)/rdu_part/3_place.lef
+
+# CHECKS
+.PHONY: $(addprefix check-floorplan-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/3_place.def
+	signoff run signoff/$*.toml --early $<
+
+ci-flow: place-rdu_part check-floorplan-rdu_part
+	@cat $(foreach stage,$(STAGES),$(wildcard $(BUILD)/rdu_part/logs/$(stage).time))
+
+# CI places the partition only, so the top's early check reads its synthesized netlist.
+ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v
+	signoff run signoff/twill_rdu.toml --early $(BUILD)/twill_rdu/synth.v
+	signoff run signoff/rdu_part.toml --only lock,design,bench
+	signoff run signoff/twill_rdu.toml --only lock,design,bench
+
+# PICTURES
+images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png
+
+IMAGE_RESOLUTION_rdu_part := 0.3
+IMAGE_RESOLUTION_twill_rdu := 0.45
+
+doc/images/%_placed.png: $(BUILD)/%/3_place.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(call level_env,$*) \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/$*/logs/image.log 2>&1
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+include tools/tools.mk
+-include model/model.mk tb/bench.mk

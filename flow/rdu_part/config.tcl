@@ -1,0 +1,45 @@
+# FLOORPLAN
+# West orientation: channel side on the west edge, spine side on the east edge.
+set die_width 174.336
+set die_height 110.016
+# The core keeps one row from the south edge and a few sites from the side edges, so the rails and straps
+# end inside the die and only the M6 straps become supply pins.
+set core_box [list 0.216 $row_height [expr {floor(($die_width - 0.216) / $site_width) * $site_width}] \
+  [expr {floor($die_height / $row_height) * $row_height}]]
+set start_utilization 53
+set spine_band 10.0
+set macro_halo 2.0
+set sram_pin_room 8.0
+
+# Role, instance pattern, lower left x and y, orientation. The map SRAMs of a channel face each other across
+# that channel's merge logic, so the west one is mirrored.
+set macro_slots {
+  context_store     *u_ctx_store.u_memory.u_macro        53.028  76.272  R0
+  shift_history     *u_shift_history.u_memory.u_macro    53.028   0.288  R0
+  map_even_west     *g_merge?0?.*?0?.u_memory.u_macro    69.390   0.288  MY
+  map_even_east     *g_merge?0?.*?1?.u_memory.u_macro    98.118   0.288  R0
+  map_odd_west      *g_merge?1?.*?0?.u_memory.u_macro   118.854  25.872  MY
+  map_odd_east      *g_merge?1?.*?1?.u_memory.u_macro   147.582  25.872  R0
+}
+
+# PINS
+set channel_pin_layers {M4 M6}
+set spine_pin_layers {M4 M6}
+set clock_pin_layer M6
+set clock_pin_y 55.008
+
+# POWER GRID
+set m5_strap_pitch 5.400
+set m5_strap_offset 0.300
+set m6_strap_pitch 5.376
+set m6_strap_offset 1.536
+set supply_pin_layer M6
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# SCAN
+set scan_chains 16
+set scan_edge east
+set scan_exclude {}

@@ -1,0 +1,74 @@
+# FLOORPLAN
+# Four rows of two partitions about a vertical spine. The east column is the mirror image (MY) of the west
+# column, so both keep channel order from the south.
+set part_width 174.336
+set part_height 110.016
+set spine_width 40.128
+set channel_width 9.984
+set band_height 9.984
+set die_width [expr {2 * $part_width + $spine_width}]
+set die_height [expr {4 * $part_height + 3 * $channel_width + 2 * $band_height}]
+# The core keeps one row from the south edge and a few sites from the others, so only the M9 straps become
+# supply pins. The partitions abut the die edges and stand a little outside the core.
+set core_box [list 0.216 $row_height [expr {floor(($die_width - 0.216) / $site_width) * $site_width}] \
+  [expr {floor(($die_height - 0.216) / $row_height) * $row_height}]]
+set spine_left $part_width
+set spine_right [expr {$part_width + $spine_width}]
+set macro_halo 2.0
+set sram_pin_room 8.0
+
+# Macro slots: role, instance pattern, lower left x and y, orientation. Part p serves channels 2p and 2p+1.
+# The report queue SRAMs stand at the north end of the spine with their pins facing the ingress logic to
+# the west.
+set macro_slots {}
+for {set row 0} {$row < 4} {incr row} {
+  set y [expr {$band_height + $row * ($part_height + $channel_width)}]
+  lappend macro_slots part$row u_part$row 0.0 $y R0
+  lappend macro_slots part[expr {$row + 4}] u_part[expr {$row + 4}] [expr {$part_width + $spine_width}] $y MY
+}
+lappend macro_slots queue_low *u_queue_low* 195.696 438.000 R0
+lappend macro_slots queue_high *u_queue_high* 195.696 391.968 R0
+
+# PINS
+set clock_pin_layer M6
+set clock_pin_y 5.0
+set side_pin_layers {M4 M6}
+set edge_pin_layers {M5 M7}
+
+# Scan ports sit at the spine ends. Chains 0 to 7 are the spine's own, 8 + 16p + c is chain c of part p.
+# The spine's chains 4 to 7 and the chains of rows 2 and 3 leave north, the rest south.
+set north_ports {rpt_*}
+set south_ports {egr_* rst_n scan_en}
+for {set chain 0} {$chain < 136} {incr chain} {
+  if {$chain < 8} {
+    set north [expr {$chain >= 4}]
+  } else {
+    set north [expr {(($chain - 8) / 16) % 4 >= 2}]
+  }
+  if {$north} {
+    lappend north_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+  } else {
+    lappend south_ports "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+  }
+}
+
+# POWER GRID
+# M9 straps alternate VDD and VSS at half the pitch and stand symmetric about the spine axis, so a mirrored
+# slot meets the same nets at the same places as an upright one.
+set m8_strap_width 1.600
+set m8_strap_pitch 21.600
+set m9_strap_width 1.600
+set m9_strap_pitch 19.200
+set m5_strap_pitch 5.400
+set m5_strap_offset 0.300
+set m6_strap_pitch 5.376
+set m6_strap_offset 1.536
+set supply_pin_layer M9
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains 8
+set scan_exclude {u_reset_sync.*}

@@ -1,0 +1,57 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/twill_rdu/config.tcl
+
+read_db $results/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M9 OFFSET
+# A strap of each net stands every pitch, VDD half a pitch after VSS. Mirrored about the spine axis, the
+# pattern lands on straps of the same nets when a strap centre lies a whole number of half pitches from the
+# axis. The offset counts from the core edge to the centre of the first VSS strap.
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set axis [expr {$die_width / 2}]
+set half_pitch [expr {$m9_strap_pitch / 2}]
+set first_centre [expr {$axis - floor(($axis - $core_left - $m9_strap_width) / $half_pitch) * $half_pitch}]
+set m9_offset [expr {$first_centre - $core_left}]
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
+  -pitch $m8_strap_pitch -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing [expr {$half_pitch - $m9_strap_width}] \
+  -pitch $m9_strap_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default cut arrays above M6 break the cut spacing of the kit's rules, so the stacks take a wider pitch.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# The via stacks from the M9 straps land on the partition's M6 supply pins, through M7 and M8.
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rdu_part} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.34 0.08}
+
+# SRAM GRID
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/2_pdn.odb
