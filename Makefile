@@ -24,6 +24,7 @@ KIT_MACROS_rdu_part := fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
 BLACKBOXES_rdu_part :=
 BLOCK_LEFS_rdu_part :=
 BLOCK_LIBS_rdu_part :=
+BLOCK_GDS_rdu_part :=
 
 RTL_twill_rdu ?= $(call design_files,twill_rdu)
 SDC_twill_rdu ?= constraints/twill_rdu_func.sdc
@@ -64,12 +65,25 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/2_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/
 	$(update_stamp)
 $(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb flow/common.tcl flow/views.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/%/cts.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+	$(update_stamp)
+$(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/checks.tcl flow/route_global.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+	$(update_stamp)
+$(BUILD)/%/route.stamp: $(BUILD)/%/5_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
+	$(update_stamp)
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb $(FLOW_COMMON) flow/checks.tcl flow/final.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+	$(update_stamp)
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.def scripts/def_to_gds.py FORCE
+	$(update_stamp)
+$(BUILD)/%/final_views.stamp: $(BUILD)/%/final.odb flow/common.tcl flow/final_views.tcl $(SDC_SOURCES) FORCE
+	$(update_stamp)
 
 FORCE:
 
 # Files that a stage writes beside its database.
 $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb ;
 $(BUILD)/%/3_place_slow.lib: $(BUILD)/%/3_place.lef ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 
 # STAGES
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -79,6 +93,19 @@ $(foreach level,$(LEVELS),$(eval scan-$(level): $(BUILD)/$(level)/2_scan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
 views-rdu_part: $(BUILD)/rdu_part/3_place.lef
 .PHONY: $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-rdu_part
+
+# Clock tree to GDS and the final views. These are not part of all or CI yet.
+LATE_STAGES := cts grt route final gds
+cts-rdu_part: $(BUILD)/rdu_part/4_cts.odb
+grt-rdu_part: $(BUILD)/rdu_part/5_grt.odb
+route-rdu_part: $(BUILD)/rdu_part/5_route.odb
+final-rdu_part: $(BUILD)/rdu_part/final.odb
+gds-rdu_part: $(BUILD)/rdu_part/final.gds
+final-views-rdu_part: $(BUILD)/rdu_part/views/rdu_part.lef
+.PHONY: $(addsuffix -rdu_part,$(LATE_STAGES)) final-views-rdu_part
+
+# Timing corners after placement: slow for setup, fast for hold.
+REPAIR_CORNERS := slow fast
 
 # The top places the partition as an abstract of its placed layout.
 $(BUILD)/twill_rdu/synth.stamp $(BUILD)/twill_rdu/floorplan.stamp: $(BUILD)/rdu_part/3_place.lef
@@ -92,11 +119,30 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/3_place.def
 ci-flow: place-rdu_part check-floorplan-rdu_part
 	@cat $(foreach stage,$(STAGES),$(wildcard $(BUILD)/rdu_part/logs/$(stage).time))
 
+CI_CORES ?= 14
+
 # CI places the partition only, so the top's early check reads its synthesized netlist.
 ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v
 	signoff run signoff/twill_rdu.toml --early $(BUILD)/twill_rdu/synth.v
-	signoff run signoff/rdu_part.toml --only lock,design,bench
-	signoff run signoff/twill_rdu.toml --only lock,design,bench
+	signoff run signoff/rdu_part.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
+	signoff run signoff/twill_rdu.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
+
+# GDS
+# The SRAM models of the kit have no layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY := fakeram* fakeregfile*
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(KIT_MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS_$*)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	@echo "$* gds"
+	@start=$$(date +%s); \
+	klayout -zz -r scripts/def_to_gds.py -rd def_file=$(BUILD)/$*/final.def -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail $(BUILD)/$*/logs/gds.log; rm -f $@; exit 1; }; \
+	echo "$* gds $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/logs/gds.time
 
 # PICTURES
 images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png
