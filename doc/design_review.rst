@@ -81,7 +81,8 @@ Findings of the first review
      - minor
      - A 256-cycle clearing sweep after reset, with ``rpt_ready`` low until it
        ends.
-     - ``reset``; four-state simulation after reset (open)
+     - ``reset``; ``make check-four-state`` (passes on the RTL and both
+       synthesized netlists)
    * - R8
      - The queue SRAMs are single-port, so a non-empty queue cannot push and
        pop in one cycle.
@@ -109,7 +110,8 @@ Findings of the first review
      - not a fault as specified
      - Budgets count from the mean register arrival at each level, and the
        integration notes publish the insertion delay.
-     - flat timing across both levels with the budgets unchanged (open)
+     - ``make check-flat`` across both levels with the budgets unchanged
+       (written; not yet run on routed layouts)
    * - R12
      - The block's height did not add up (482 against 478 um).
      - minor
@@ -126,7 +128,8 @@ Findings of the first review
      - minor
      - Clock budgets are stated at SS with the derate (330 + 190 ps and
        75 ps of reserve).
-     - own insertion-delay script at SS with the derate (open)
+     - ``make check-clock`` at SS with the derate (written; not yet run on
+       a built tree at both levels)
 
 Cases of the second reading
 ---------------------------
@@ -176,7 +179,7 @@ Cases of the second reading
      - Partition channel inputs close hold with a minimum input delay of
        -35 ps. The partition keeps its own port buffers and its channel pins
        connect straight to the block ports.
-     - partition SDC; flat timing across both levels (open)
+     - partition SDC; ``make check-flat`` (not yet run on routed layouts)
 
 Findings of the protocol models
 -------------------------------
