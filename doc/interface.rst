@@ -450,7 +450,10 @@ again in the cycle after its release, at the earliest.
 
 The context of a soft sequence is freed when its map is complete. Upstream
 counts it as closed when the last beat of its map has been transferred on
-``egr_*``.
+``egr_*``. A map buffer is free for a new soft pick once the last beat of its
+map has left the partition, which is earlier than that beat's transfer on
+``egr_*``, since the spine's egress stages and FIFO hold beats of maps in
+flight.
 
 Each channel has a command queue of four entries. A soft sequence sends its S
 commands in order; its commands after the first take the channel's credits
@@ -460,7 +463,10 @@ Reset
 -----
 
 ``rst_n`` must be held low for at least 8 cycles of a running clock. The
-outputs named below are low from the fourth rising edge after ``rst_n`` falls.
+outputs named below are low from the fifth rising edge after ``rst_n`` falls,
+counting the first edge that samples it low as the first (two synchronizer
+stages, two stages of reset pipeline to the partitions, and the output
+register). Before the first reset they are unknown.
 A report accepted in the last 16 cycles before ``rst_n`` falls may be lost
 without a reject.
 ``rst_n`` is synchronized in the spine and reaches the partitions through the

@@ -136,6 +136,7 @@ package rdu_model_pkg;
     int senses_done;
     longint ready_cycle;
     longint first_command_cycle;
+    longint sense_end_cycle;
 
     function logic [63:0] command_word(int index);
       logic [63:0] word;
@@ -192,14 +193,20 @@ package rdu_model_pkg;
     bit history_valid [CHANNELS][DIES][ZONES];
 
     rdu_context contexts [logic [23:0]];
+    rdu_context die_contexts [CHANNELS][DIES][$];
     int live [CHANNELS][DIES];
     int soft_live [CHANNELS];
+    int soft_busy [CHANNELS];             // soft sequences from first command to the start of their map
+    longint full_until [CHANNELS];        // last cycle with both map buffers taken
+    rdu_context finished [$];             // complete maps in the order they finished
 
     // die reservations as seen at the pins
     rdu_context owner [CHANNELS][DIES];
     bit awaiting_low [CHANNELS][DIES];
+    longint high_cycle [CHANNELS][DIES];  // last sample of die_ready high
     longint released_cycle [CHANNELS][DIES];
-    bit soft_allowed [CHANNELS];
+    bit idle_seen [CHANNELS];
+    bit cross_check [CHANNELS];           // the bench vouches that the channel's picks are not held up
 
     logic [27:0] expected_rejects [$];
     longint expected_reject_cycles [$];
@@ -228,16 +235,21 @@ package rdu_model_pkg;
       aging_shift = 4'd4;
       channel_enable = 16'hffff;
       contexts.delete();
+      finished.delete();
       expected_rejects.delete();
       expected_reject_cycles.delete();
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        soft_allowed[channel] = 1'b0;
+        idle_seen[channel] = 1'b0;
         soft_live[channel] = 0;
+        soft_busy[channel] = 0;
+        full_until[channel] = -1;
         for (int die = 0; die < DIES; die++) begin
+          die_contexts[channel][die].delete();
           live[channel][die] = 0;
           owner[channel][die] = null;
           awaiting_low[channel][die] = 1'b0;
           released_cycle[channel][die] = -1;
+          high_cycle[channel][die] = -1;
           for (int zone = 0; zone < ZONES; zone++) begin
             history_step[channel][die][zone] = 6'd0;
             history_valid[channel][die][zone] = 1'b0;
@@ -264,9 +276,56 @@ package rdu_model_pkg;
 
     function void release_context(rdu_context entry);
       contexts.delete({entry.channel, entry.die, entry.tag});
+      foreach (die_contexts[entry.channel][entry.die][index])
+        if (die_contexts[entry.channel][entry.die][index] == entry) begin
+          die_contexts[entry.channel][entry.die].delete(index);
+          break;
+        end
       live[entry.channel][entry.die]--;
       if (entry.is_soft)
         soft_live[entry.channel]--;
+    endfunction
+
+    // SCHEDULING RULES
+    // A soft context that was ready while both buffers of its channel were taken may hold the next free
+    // buffer, which blocks hard picks of its die and soft picks of the others.
+    function bit hold_possible(int channel, longint cycle, longint margin);
+      longint last_full;
+      last_full = (soft_busy[channel] >= 2) ? cycle : full_until[channel];
+      if (last_full < 0)
+        return 1'b0;
+      for (int die = 0; die < DIES; die++)
+        foreach (die_contexts[channel][die][index])
+          if (die_contexts[channel][die][index].is_soft && die_contexts[channel][die][index].state == STATE_READY
+              && die_contexts[channel][die][index].ready_cycle <= last_full + margin)
+            return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A pick takes the oldest ready head of its kind, and of the two heads the older one, since an older
+    // context has seen at least as many aging ticks. The soft head counts only where it surely had a buffer.
+    function string pick_order(int channel, rdu_context entry, longint cycle);
+      rdu_context other;
+      bit buffer_free;
+      buffer_free = cross_check[channel] && soft_busy[channel] < 2 && cycle - full_until[channel] > 48
+                    && !hold_possible(channel, cycle, 48);
+      foreach (die_contexts[channel][entry.die][index]) begin
+        other = die_contexts[channel][entry.die][index];
+        if (other == entry || other.state != STATE_READY || other.ready_cycle >= entry.ready_cycle)
+          continue;
+        if (other.is_soft == entry.is_soft)
+          return $sformatf("%s picked ahead of the older ready %s context tag %h", entry.name(),
+                           entry.is_soft ? "soft" : "hard", other.tag);
+        if (!entry.is_soft && buffer_free)
+          return $sformatf("%s (hard) picked ahead of the older soft head tag %h while a map buffer was free",
+                           entry.name(), other.tag);
+        if (entry.is_soft && cross_check[channel] && !hold_possible(channel, cycle, 48))
+          return $sformatf("%s (soft) picked ahead of the older hard head tag %h", entry.name(), other.tag);
+      end
+      if (entry.is_soft && soft_busy[channel] >= 2)
+        return $sformatf("%s soft sequence starts while two others of ch%0d hold both map buffers", entry.name(),
+                         channel);
+      return "";
     endfunction
 
     function void expect_reject(logic [1:0] reason, logic [127:0] packet, longint cycle);
@@ -358,7 +417,9 @@ package rdu_model_pkg;
           entry.senses_done = 0;
           entry.ready_cycle = cycle;
           entry.first_command_cycle = -1;
+          entry.sense_end_cycle = -1;
           contexts[{channel, die, tag}] = entry;
+          die_contexts[channel][die].push_back(entry);
           live[channel][die]++;
           touched = entry;
           return OUTCOME_ALLOCATED;
@@ -412,9 +473,12 @@ package rdu_model_pkg;
                            owner[channel][entry.die].tag);
         if (released_cycle[channel][entry.die] >= cycle)
           return $sformatf("%s command in the cycle the die was released", entry.name());
-        if (entry.is_soft && !soft_allowed[channel])
-          return $sformatf("%s soft command before ch%0d_sense_idle was seen high after reset",
-                           entry.name(), channel);
+        if (high_cycle[channel][entry.die] <= released_cycle[channel][entry.die]
+            || (cross_check[channel] && cycle - high_cycle[channel][entry.die] > 24))
+          return $sformatf("%s command while die_ready has been low since cycle %0d", entry.name(),
+                           high_cycle[channel][entry.die]);
+        if (!idle_seen[channel])
+          return $sformatf("%s command before ch%0d_sense_idle was seen high after reset", entry.name(), channel);
         index = 0;
       end
 
@@ -422,12 +486,19 @@ package rdu_model_pkg;
       if (word !== expected)
         return $sformatf("%s command mismatch: seen %s, expected %s", entry.name(), describe_command(word),
                          describe_command(expected));
+      if (index == 0) begin
+        string error;
+        error = pick_order(channel, entry, cycle);
+        if (error != "")
+          return error;
+      end
 
       if (entry.is_soft) begin
         if (index == 0) begin
           owner[channel][entry.die] = entry;
           entry.state = STATE_SENSING;
           entry.first_command_cycle = cycle;
+          soft_busy[channel]++;
           commands_soft++;
         end
         entry.next_index = index + 1;
@@ -444,6 +515,8 @@ package rdu_model_pkg;
     // A hard retry holds its die until die_ready is seen low after the command.
     function void die_ready_sample(int channel, logic [15:0] die_ready, longint cycle);
       for (int die = 0; die < DIES; die++) begin
+        if (die_ready[die] === 1'b1)
+          high_cycle[channel][die] = cycle;
         if (awaiting_low[channel][die] && die_ready[die] === 1'b0) begin
           awaiting_low[channel][die] = 1'b0;
           owner[channel][die] = null;
@@ -463,6 +536,8 @@ package rdu_model_pkg;
       entry.senses_done++;
       if (entry.senses_done == entry.senses) begin
         entry.state = STATE_MAP;
+        entry.sense_end_cycle = cycle;
+        finished.push_back(entry);
         if (owner[channel][die] == entry) begin
           owner[channel][die] = null;
           released_cycle[channel][die] = cycle;
@@ -471,19 +546,33 @@ package rdu_model_pkg;
       return "";
     endfunction
 
-    function string map_begin(int channel, int die, logic [15:0] tag, output rdu_context entry);
+    // The interface does not say when a map buffer frees, and the spine holds a few beats on their way to
+    // egr_*, so the buffer is taken as free from the first beat of its map on egr_*.
+    function string map_begin(int channel, int die, logic [15:0] tag, longint cycle, output rdu_context entry);
       entry = find(4'(channel), 4'(die), tag);
       if (entry == null)
         return $sformatf("map for ch%0d die %0d tag %h, which has no live context", channel, die, tag);
       if (entry.state != STATE_MAP)
         return $sformatf("%s map leaves before all %0d senses were returned (%0d)", entry.name(),
                          entry.senses, entry.senses_done);
+      if (soft_busy[channel] == 2)
+        full_until[channel] = cycle;
+      soft_busy[channel]--;
       return "";
     endfunction
 
-    function void map_end(rdu_context entry);
+    function void map_end(rdu_context entry, longint cycle);
+      foreach (finished[index])
+        if (finished[index] == entry) begin
+          finished.delete(index);
+          break;
+        end
       release_context(entry);
       maps_done++;
+    endfunction
+
+    function bit map_waiting(longint cycle, longint age);
+      return finished.size() > 0 && cycle - finished[0].sense_end_cycle > age;
     endfunction
 
     function string reject(logic [27:0] word);

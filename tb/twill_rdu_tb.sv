@@ -185,6 +185,7 @@ module twill_rdu_tb;
   bit judge = 1'b0;
   bit quiet = 1'b0;
   longint reset_edge = 0;
+  int reset_edges = 0;
   longint first_ready_cycle = -1;
   longint first_accept_cycle = -1;
   logic [127:0] lost_passes [$];
@@ -210,6 +211,13 @@ module twill_rdu_tb;
   logic [63:0] held_command [$];
 
   // channel sequencers
+  bit gate_die [CHANNELS][DIES];          // die_ready held low, as for work of another host
+  int fall_delay [CHANNELS][DIES];        // exact fall of die_ready after a hard command, 0 for random
+  bit refuse_soft [CHANNELS];             // soft commands left waiting at the head of the queue
+  longint sense_hold_until [CHANNELS];
+  longint ready_low_cycle [CHANNELS];
+  logic [63:0] presented [CHANNELS];
+  bit presenting_command [CHANNELS];
   int cmd_ready_percent [CHANNELS];
   longint cmd_ready_low_until [CHANNELS];
   int sense_percent [CHANNELS];
@@ -354,11 +362,13 @@ module twill_rdu_tb;
   task automatic block_reset();
     rdu_context entry;
     lost_passes.delete();
+    // Every other lost read fails again in the decoder, and must then start from the shift history.
     foreach (model.contexts[key]) begin
       entry = model.contexts[key];
       if (entry.state == STATE_WAITING)
-        lost_passes.push_back(report_packet(KIND_PASS, entry.tag, entry.channel, entry.die, entry.block,
-                                            entry.page, 12'h001, 6'(17 + random_below(20))));
+        lost_passes.push_back(report_packet(lost_passes.size() % 2 ? KIND_FAILURE : KIND_PASS, entry.tag,
+                                            entry.channel, entry.die, entry.block, entry.page, 12'h001,
+                                            lost_passes.size() % 2 ? entry.step : 6'(17 + random_below(20))));
     end
     model.reset();
     link_packets.delete();
@@ -373,8 +383,11 @@ module twill_rdu_tb;
         hold_die[channel][die] = 1'b0;
       end
     end
-    foreach (lost_passes[index])
+    foreach (lost_passes[index]) begin
+      if (lost_passes[index][127:126] == KIND_FAILURE)
+        planned[lost_passes[index][109:106]][lost_passes[index][105:102]]++;
       link_push(lost_passes[index], cycle);
+    end
   endtask
 
   // RESET AND OUTPUT CHECKS
@@ -383,8 +396,25 @@ module twill_rdu_tb;
       in_reset = 1'b1;
       reset_pending = 1'b1;
       reset_edge = cycle;
+      reset_edges = 0;
       first_ready_cycle = -1;
       first_accept_cycle = -1;
+    end
+    if (in_reset && reset_edges < 1000)
+      reset_edges++;
+
+    // outputs established by the fifth edge after rst_n falls, and until rpt_ready rises, for every reset
+    // after the first, whose start is unknown at power-up
+    if (powered && in_reset && reset_edges >= 6) begin
+      if (cmd_valid !== '0)
+        fail($sformatf("chN_cmd_valid %h high at edge %0d after rst_n fell, low from the fifth expected", cmd_valid,
+                       reset_edges - 1));
+      if (egr_valid !== 1'b0)
+        fail($sformatf("egr_valid high at edge %0d after rst_n fell", reset_edges - 1));
+      if (rpt_reject_valid !== 1'b0)
+        fail($sformatf("rpt_reject_valid high at edge %0d after rst_n fell", reset_edges - 1));
+      if (rst_n === 1'b0 && rpt_ready !== 1'b0)
+        fail($sformatf("rpt_ready high at edge %0d after rst_n fell", reset_edges - 1));
     end
     if (reset_pending && cycle >= reset_edge + GRACE) begin
       block_reset();
@@ -413,9 +443,47 @@ module twill_rdu_tb;
       for (int channel = 0; channel < CHANNELS; channel++)
         if (sense_idle[channel] && !sense_idle_seen[channel]) begin
           sense_idle_seen[channel] = 1'b1;
-          model.soft_allowed[channel] = 1'b1;
+          model.idle_seen[channel] = 1'b1;
         end
     end
+  endtask
+
+  // HELD OUTPUTS
+  bit [CHANNELS-1:0] cmd_stalled = '0;
+  logic [63:0] cmd_stalled_data [CHANNELS];
+  bit egr_stalled = 1'b0;
+  logic [152:0] egr_stalled_word;
+  int egr_idle_run = 0;
+
+  task automatic watch_holds();
+    logic [152:0] egr_word;
+    egr_word = {egr_data, egr_first, egr_last, egr_tag, egr_channel, egr_die};
+    if (in_reset) begin
+      cmd_stalled = '0;
+      egr_stalled = 1'b0;
+      egr_idle_run = 0;
+      return;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (cmd_stalled[channel] && (cmd_valid[channel] !== 1'b1 || cmd_data[channel] !== cmd_stalled_data[channel]))
+        fail($sformatf("ch%0d_cmd_valid or data changed before the transfer: %s, then valid %b %s", channel,
+                       describe_command(cmd_stalled_data[channel]), cmd_valid[channel],
+                       describe_command(cmd_data[channel])));
+      cmd_stalled[channel] = cmd_valid[channel] === 1'b1 && cmd_ready[channel] !== 1'b1;
+      cmd_stalled_data[channel] = cmd_data[channel];
+    end
+    if (egr_stalled && (egr_valid !== 1'b1 || egr_word !== egr_stalled_word))
+      fail("egr_valid or a field of egr_* changed before the transfer");
+    egr_stalled = egr_valid === 1'b1 && egr_ready !== 1'b1;
+    egr_stalled_word = egr_word;
+
+    // A finished map must be moving, within the few cycles it takes to reach egr_*.
+    if (judge && egr_valid !== 1'b1 && (map_open || model.map_waiting(cycle, 64)))
+      egr_idle_run++;
+    else
+      egr_idle_run = 0;
+    if (egr_idle_run > 16)
+      fail("egress idle while a finished map waits");
   endtask
 
   // COMMAND MONITOR
@@ -423,8 +491,27 @@ module twill_rdu_tb;
     string error;
     logic [63:0] word;
     int die;
-    for (int channel = 0; channel < CHANNELS; channel++)
+    rdu_context entry;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
       model.die_ready_sample(channel, die_ready[channel], cycle);
+      if (cmd_ready[channel] !== 1'b1
+          && !(refuse_soft[channel] && cmd_valid[channel] === 1'b1 && cmd_data[channel][63:62] == COMMAND_SOFT))
+        ready_low_cycle[channel] = cycle;
+      model.cross_check[channel] = cycle - ready_low_cycle[channel] > 24;
+
+      // a soft command left waiting is judged when it is first presented
+      if (cmd_valid[channel] === 1'b1 && (!presenting_command[channel] || presented[channel] !== cmd_data[channel])
+          && cmd_data[channel][63:62] == COMMAND_SOFT && cmd_data[channel][3:1] == 3'd0) begin
+        entry = model.find(4'(channel), cmd_data[channel][45:42], cmd_data[channel][61:46]);
+        if (entry != null && entry.state == STATE_READY) begin
+          error = model.pick_order(channel, entry, cycle);
+          if (error != "")
+            fail(error);
+        end
+      end
+      presenting_command[channel] = cmd_valid[channel] === 1'b1;
+      presented[channel] = cmd_data[channel];
+    end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (cmd_valid[channel] !== 1'b1 || cmd_ready[channel] !== 1'b1)
         continue;
@@ -437,14 +524,16 @@ module twill_rdu_tb;
       die = int'(word[45:42]);
       if (word[63:62] == COMMAND_SOFT) begin
         sense_queue[channel].push_back(word);
-        sense_start[channel].push_back(cycle + 4 + random_below(24));
+        sense_start[channel].push_back((sense_hold_until[channel] > cycle ? sense_hold_until[channel] : cycle)
+                                       + 4 + random_below(24));
         if (word[3:1] == 3'd0) begin
           last_soft_command_cycle[channel] = cycle;
           last_soft_command_tag[channel] = word[61:46];
         end
       end else begin
         last_hard_command[channel][die] = cycle;
-        die_low_from[channel][die] = cycle + 1 + random_below(fall_window);
+        die_low_from[channel][die] = cycle + (fall_delay[channel][die] > 0 ? fall_delay[channel][die]
+                                                                             : 1 + random_below(fall_window));
         die_low_until[channel][die] = die_low_from[channel][die] + 2 + random_below(busy_range)
                                       + die_busy_extra[channel][die];
         die_busy_extra[channel][die] = 0;
@@ -496,7 +585,8 @@ module twill_rdu_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       cmd_ready[channel] <= (cycle >= cmd_ready_low_until[channel]) && chance(cmd_ready_percent[channel]);
       for (int die = 0; die < DIES; die++)
-        ready[die] = !(cycle + 1 >= die_low_from[channel][die] && cycle + 1 < die_low_until[channel][die]);
+        ready[die] = !gate_die[channel][die]
+                     && !(cycle + 1 >= die_low_from[channel][die] && cycle + 1 < die_low_until[channel][die]);
       die_ready[channel] <= ready;
     end
   endtask
@@ -523,7 +613,7 @@ module twill_rdu_tb;
       if (!map_open) begin
         if (egr_first !== 1'b1)
           fail("egress beat outside a map");
-        error = model.map_begin(int'(egr_channel), int'(egr_die), egr_tag, map_context);
+        error = model.map_begin(int'(egr_channel), int'(egr_die), egr_tag, cycle, map_context);
         if (error != "")
           fail(error);
         map_open = 1'b1;
@@ -545,7 +635,7 @@ module twill_rdu_tb;
         fail($sformatf("egr_last is %b on beat %0d of the map of %s", egr_last, map_beat, map_context.name()));
       map_beat++;
       if (map_beat == BEATS_PER_MAP) begin
-        model.map_end(map_context);
+        model.map_end(map_context, cycle);
         planned[map_context.channel][map_context.die]--;
         map_ends_channel[map_context.channel] = cycle;
         map_open = 1'b0;
@@ -605,11 +695,18 @@ module twill_rdu_tb;
       watch_commands();
       watch_rejects();
     end
+    watch_holds();
     drive_senses();
     watch_egress();
     drive_link();
     drive_channels();
   end
+
+  // The sequencer may leave a soft command waiting, so a probe of the pick order owes no sense data.
+  always @(negedge clk)
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (refuse_soft[channel] && cmd_valid[channel] === 1'b1 && cmd_data[channel][63:62] == COMMAND_SOFT)
+        cmd_ready[channel] = 1'b0;
 
   // TEST HELPERS
   task automatic wait_cycles(int count);
@@ -942,6 +1039,135 @@ module twill_rdu_tb;
     wait_settled("reports to one die", 6000);
     if (rejects_seen != 1)
       fail($sformatf("%0d rejects where one was expected", rejects_seen));
+
+    for (int round = 0; round < DIES; round++)
+      pick_round(round);
+    reset_after_sense();
+  endtask
+
+  // PICK ORDER ROUNDS
+  // One die of every channel is held off by die_ready while it gets hard contexts and then a soft one, in
+  // consecutive cycles. Aging is stopped at class 3 in odd rounds and at 0, 1 or 2 in even ones. The soft command is left
+  // waiting at the head of the queue, so that no sense data are owed when a reset ends the round.
+  task automatic block_reset_pulse();
+    rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    wait_ready(2000);
+  endtask
+
+  task automatic pick_round(int round);
+    logic [15:0] tag;
+    logic [15:0] soft_tags [CHANNELS];
+    int target [CHANNELS];
+    int stalled [CHANNELS];
+    bit waiting_ready;
+    int done;
+    int classes;
+    longint start;
+
+    stage = $sformatf("pick round %0d", round);
+    all_channels(100, 100);
+    pass_percent = 50;
+    decoder_delay = 8;
+    classes = (round % 2) ? 3 : (round / 2) % 3;
+    write_config(ADDRESS_AGING, (classes == 0) ? 32'd15 : 32'd0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      target[channel] = (round + channel) % DIES;
+      stalled[channel] = 0;
+      gate_die[channel][target[channel]] = 1'b1;
+      fall_delay[channel][target[channel]] = 16;
+      refuse_soft[channel] = 1'b1;
+      for (int index = 0; index < model.contexts_per_die - 1; index++)
+        first_failure(channel, target[channel], 1'b0, tag);
+      first_failure(channel, target[channel], 1'b1, soft_tags[channel]);
+    end
+    while (!link_idle())
+      wait_cycles(1);
+    if (classes != 0) begin
+      wait_cycles(16 * classes);
+      write_config(ADDRESS_AGING, 32'd15);
+    end
+    wait_cycles(24);
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      gate_die[channel][target[channel]] = 1'b0;
+    start = cycle;
+    done = 0;
+    while (done < CHANNELS) begin
+      if (cycle - start > 3000)
+        fail($sformatf("pick round %0d: soft commands missing on %0d channels", round, CHANNELS - done));
+      wait_cycles(1);
+      done = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (presenting_command[channel] && presented[channel][63:62] == COMMAND_SOFT
+            && presented[channel][61:46] == soft_tags[channel]) begin
+          done++;
+          continue;
+        end
+
+        // the die must be picked soon after it is free and its die_ready is high
+        waiting_ready = 1'b0;
+        foreach (model.die_contexts[channel][target[channel]][index])
+          if (model.die_contexts[channel][target[channel]][index].state == STATE_READY)
+            waiting_ready = 1'b1;
+        if (waiting_ready && model.owner[channel][target[channel]] == null && !presenting_command[channel]
+            && die_ready[channel][target[channel]] === 1'b1)
+          stalled[channel]++;
+        else
+          stalled[channel] = 0;
+        if (stalled[channel] > 16)
+          fail($sformatf("pick round %0d: ch%0d die %0d free with a ready context but not picked", round, channel,
+                         target[channel]));
+      end
+    end
+
+    start = cycle;
+    while (!link_idle() || held_command.size() > 0) begin
+      if (cycle - start > 2000)
+        fail($sformatf("pick round %0d: decoder reports not taken", round));
+      wait_cycles(1);
+    end
+    wait_cycles(8);
+    block_reset_pulse();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      refuse_soft[channel] = 1'b0;
+      fall_delay[channel][target[channel]] = 0;
+    end
+  endtask
+
+  // A soft command is accepted and reset comes before its sense starts. The data of that sense still
+  // arrive after the reset, and the hard command that follows must wait until they are all delivered.
+  task automatic reset_after_sense();
+    logic [15:0] soft_tag;
+    logic [15:0] hard_tag;
+    rdu_context entry;
+    longint start;
+    stage = "reset after an accepted soft command";
+    all_channels(100, 100);
+    sense_hold_until[0] = cycle + 100000;
+    first_failure(0, 0, 1'b1, soft_tag);
+    start = cycle;
+    do begin
+      if (cycle - start > 500)
+        fail("reset after sense: the soft command was not accepted");
+      wait_cycles(1);
+      entry = model.find(4'd0, 4'd0, soft_tag);
+    end while (entry == null || entry.state != STATE_SENSING);
+    refuse_soft[0] = 1'b1;
+    wait_cycles(4);
+    block_reset_pulse();
+    refuse_soft[0] = 1'b0;
+    sense_hold_until[0] = 0;
+    foreach (sense_start[0][index])
+      sense_start[0][index] = cycle + 200;
+    if (sense_idle_seen[0])
+      fail("reset after sense: ch0_sense_idle high while its sense is owed");
+    first_failure(0, 0, 1'b0, hard_tag);
+    watch_tag(hard_tag);
+    wait_command(int'(hard_tag), 2000, "reset after sense");
+    if (!sense_idle_seen[0])
+      fail("reset after sense: hard command before ch0_sense_idle was high");
   endtask
 
   // RESET IN MID-TRAFFIC
@@ -990,7 +1216,7 @@ module twill_rdu_tb;
       fail($sformatf("reset: the waiting report was taken at cycle %0d, rpt_ready first rose at %0d",
                      first_accept_cycle, first_ready_cycle));
 
-    // a first failure behind each lost pass must start from the step that the pass wrote
+    // a first failure behind each lost read starts from the shift history
     for (int index = 0; index < lost_passes.size() && index < 32; index++) begin
       pass = lost_passes[index];
       first_failure_at(int'(pass[109:106]), int'(pass[105:102]), pass[101:88], new_tag());
@@ -1089,6 +1315,21 @@ module twill_rdu_tb;
   task automatic run_backpressure();
     int hard_before;
     longint start;
+    logic [15:0] tags [8];
+
+    // eight hard contexts become ready on one channel while its cmd_ready is low
+    all_channels(100, 100);
+    cmd_ready_low_until[9] = cycle + 300;
+    for (int die = 0; die < 8; die++) begin
+      first_failure(9, 2 * die, 1'b0, tags[die]);
+      watch_tag(tags[die]);
+    end
+    wait_cycles(200);
+    if (cmd_valid[9] !== 1'b1)
+      fail("backpressure: no command waiting on ch9 while cmd_ready is low");
+    for (int die = 0; die < 8; die++)
+      wait_command(int'(tags[die]), 600, "backpressure: commands after cmd_ready rose");
+
     all_channels(50, 95);
     soft_channels = 16'h5a5a;
     soft_target = 1;
@@ -1111,33 +1352,52 @@ module twill_rdu_tb;
   endtask
 
   // INTERLEAVED SOFT SEQUENCES
+  // Two soft sequences on every channel fill both map buffers while egress is held. Soft contexts of every
+  // other die must then wait, and as the maps drain each freed buffer goes to one of them. Channel 6 has a
+  // hard and a soft first failure for one die in consecutive cycles.
   task automatic run_interleave();
-    logic [15:0] tags [4];
-    int channels [4] = '{5, 5, 10, 10};
-    int dies [4] = '{3, 7, 0, 15};
+    logic [15:0] tag;
+    int dies [CHANNELS][2];
+    longint start;
     all_channels(100, 100);
-    sense_percent[5] = 80;
-    sense_percent[10] = 90;
-    hard_channels = 16'h0420;
-    hard_permille = 40;
     soft_fail_percent = 0;
-    for (int index = 0; index < 4; index++)
-      excluded[channels[index]][dies[index]] = 1'b1;
-    traffic_on = 1'b1;
-    for (int index = 0; index < 4; index++) begin
-      first_failure(channels[index], dies[index], 1'b1, tags[index]);
-      watch_tag(tags[index]);
+    pass_percent = 100;
+    egr_ready_mode = 2;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      dies[channel][0] = (3 * channel) % DIES;
+      dies[channel][1] = (3 * channel + 7) % DIES;
+      if (channel == 6)
+        first_failure(channel, dies[channel][0], 1'b0, tag);
+      first_failure(channel, dies[channel][0], 1'b1, tag);
+      first_failure(channel, dies[channel][1], 1'b1, tag);
     end
-    for (int index = 0; index < 4; index++)
-      wait_command(int'(tags[index]), 3000, "interleave");
-    if (map_ends_channel[5] > 0 || map_ends_channel[10] > 0)
-      fail("interleave: a map left before the second sequence of its channel started");
-    while (model.maps_done < 4) begin
-      if (cycle > 40000)
-        fail("interleave: maps missing");
+    start = cycle;
+    while (model.finished.size() < 2 * CHANNELS) begin
+      if (cycle - start > 12000)
+        fail($sformatf("interleave: %0d maps finished of %0d", model.finished.size(), 2 * CHANNELS));
       wait_cycles(16);
     end
-    traffic_on = 1'b0;
+
+    write_config(ADDRESS_AGING, 32'd0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      refuse_soft[channel] = 1'b1;
+      for (int die = 0; die < DIES; die++)
+        if (die != dies[channel][0] && die != dies[channel][1])
+          first_failure(channel, die, 1'b1, tag);
+    end
+    wait_cycles(300);
+
+    egr_ready_mode = 1;
+    start = cycle;
+    while (model.maps_done < 2 * CHANNELS) begin
+      if (cycle - start > 10000)
+        fail($sformatf("interleave: %0d maps left of %0d", model.maps_done, 2 * CHANNELS));
+      wait_cycles(16);
+    end
+    egr_ready_mode = 0;
+    block_reset_pulse();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      refuse_soft[channel] = 1'b0;
   endtask
 
   // REJECTS
@@ -1325,6 +1585,10 @@ module twill_rdu_tb;
       sense_last_presented[channel] = 1'b0;
       sense_idle_seen[channel] = 1'b0;
       map_ends_channel[channel] = 0;
+      refuse_soft[channel] = 1'b0;
+      sense_hold_until[channel] = 0;
+      ready_low_cycle[channel] = 0;
+      presenting_command[channel] = 1'b0;
       last_soft_send[channel] = 0;
       last_soft_command_cycle[channel] = 0;
       last_soft_command_tag[channel] = '0;
@@ -1335,6 +1599,8 @@ module twill_rdu_tb;
         die_low_from[channel][die] = 0;
         die_low_until[channel][die] = 0;
         die_busy_extra[channel][die] = 0;
+        gate_die[channel][die] = 1'b0;
+        fall_delay[channel][die] = 0;
         last_hard_command[channel][die] = 0;
       end
     end
