@@ -401,8 +401,10 @@ no more stages.
    * - 9
      - command register drives the channel pin
 
-That is nine cycles as built. The five cycles that remain are held for stages
-that timing closure may add.
+As built, the ready bit is set at edge 4, the head at 5, the pick at 6 and the
+context read at 7, so the command is at the pin at edge 8, and the bench
+measures 8 cycles on all 16 channels. The six cycles that remain are held for
+stages that timing closure may add.
 
 Each partition takes one packet and makes one pick a cycle. A burst of 32
 ready contexts on 32 free dies leaves in 32 consecutive cycles.
@@ -486,6 +488,36 @@ M7 pins in x. On that grid the estimate becomes:
    * - slot origins, y
      - 9.984, 127.104, 244.224, 361.344 (rows 0 to 3)
 
+The first synthesis gave 21,074 cells (3,311 um2) per partition and 12,821 in
+the spine. With the scan flops (0.073 um2 more each) and the taps, the
+partition starts placement with 10,146 um2 of cells, taps and SRAM, and 53%
+of that calls for a larger outline than the estimate (run record "Partition
+outline from the first synthesis"). The block width must also be a multiple
+of 1.728 um (32 placement sites), or the mirrored east column runs past the
+last site, which sets the spine at 40.128 um.
+
+.. list-table:: As built after the first synthesis
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - partition
+     - 174.336 x 110.016 (utilization 53.2% at start, 54.1% placed)
+   * - spine width
+     - 40.128
+   * - channels and bands
+     - 9.984
+   * - block
+     - 388.800 x 489.984 (aspect 1.260)
+   * - slot origins, x
+     - 0 (west column), 214.464 (east column, MY)
+   * - slot origins, y
+     - 9.984, 129.984, 249.984, 369.984 (rows 0 to 3)
+
+The partitions lie 0.216 um beyond the top's rows at the side edges, so that
+their own rails end inside their outline and only their M6 straps are supply
+pins.
+
 The spine needs about 14,000 cells (about 2,000 um2) and 1,404.5 um2 of SRAM
 in a strip of about 19,100 um2, or 18%. Its width is set by its wires, not by
 its cells.
@@ -531,7 +563,10 @@ west and the spine side on the east.
   stand one against the north edge and one against the south edge, with their
   pins toward the scheduler.
 - The four map SRAMs stand on the spine side as two facing pairs, one pair per
-  channel, with that channel's merge logic between them.
+  channel, with that channel's merge logic between them. A map SRAM is 84 um
+  tall in a partition of 110 um, so the pairs cannot stack: they stand side by
+  side, the even channel's pair against the south edge and the odd channel's
+  pair against the north edge, offset so that their pins face the merge gap.
 - A 10 um band along the spine edge holds the port registers. Reports cross
   the map SRAMs to ``part_ingress`` on M5 and M6.
 - The partition routes to M6. Its pins are on M4 and M6 on the west and east
