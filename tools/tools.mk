@@ -41,6 +41,25 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 $(BUILD)/%/3_place.lef: $(BUILD)/%/views.stamp
 	$(call run_stage,views,VIEW_SDC_FILE=$(VIEW_SDC_$*) $(LAYPNR) flow/views.tcl)
 
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
+	$(call run_stage,cts,CORNERS="$(REPAIR_CORNERS)" BLOCK_LIBS="$(FINAL_BLOCK_LIBS_$*)" $(LAYPNR) flow/$*/cts.tcl)
+
+$(BUILD)/%/5_grt.odb: $(BUILD)/%/grt.stamp
+	$(call run_stage,grt,CORNERS="$(REPAIR_CORNERS)" BLOCK_LIBS="$(FINAL_BLOCK_LIBS_$*)" $(LAYPNR) flow/route_global.tcl)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
+	$(call run_stage,route,BLOCK_LIBS="$(FINAL_BLOCK_LIBS_$*)" $(LAYPNR) flow/route.tcl)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call run_stage,final,CORNERS="$(REPAIR_CORNERS)" BLOCK_LIBS="$(FINAL_BLOCK_LIBS_$*)" $(LAYPNR) flow/final.tcl)
+
+# One session a corner, so that each view holds its own corner's delays alone.
+$(BUILD)/rdu_part/views/rdu_part.lef: $(BUILD)/%/views/rdu_part.lef: $(BUILD)/%/final_views.stamp
+	@mkdir -p $(@D)
+	$(call run_stage,views_slow,CORNERS=slow VIEW_SDC_FILE=$(VIEW_SDC_$*) $(LAYPNR) flow/final_views.tcl)
+	$(call run_stage,views_typical,CORNERS=typical VIEW_SDC_FILE=$(VIEW_SDC_$*) $(LAYPNR) flow/final_views.tcl)
+	$(call run_stage,views_fast,CORNERS=fast VIEW_SDC_FILE=$(VIEW_SDC_$*) $(LAYPNR) flow/final_views.tcl)
+
 # CHECKS
 $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/3_place.odb
 	@$(call level_env,$*) $(LAYPNR) scripts/check_floorplan.tcl > $(BUILD)/$*/logs/check_floorplan.log 2>&1 \
@@ -83,3 +102,12 @@ equivalence: $(BUILD)/rdu_part/3_place.v
 	tail -5 $(EQ_DIR)/run.log; \
 	echo "rdu_part eqcheck $$(( $$(date +%s) - start )) s" > $(realpath $(BUILD))/rdu_part/logs/eqcheck.time; \
 	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved equivalent"; exit 1; fi
+
+# FEED POINTS
+# The partition's static drop is fed where the top's via stacks land on its M6 straps.
+feed-points: $(BUILD)/twill_rdu/2_pdn.odb
+	@TOP_DB=$< $(LAYPNR) scripts/feed_points.tcl > $(BUILD)/rdu_part/logs/feed_points.log 2>&1 \
+	  || { tail $(BUILD)/rdu_part/logs/feed_points.log; exit 1; }
+	@sed -n '/^sources/,/^]/p' $(BUILD)/rdu_part/logs/feed_points.log > $(BUILD)/rdu_part/feed_points.toml
+	@grep '^FEED' $(BUILD)/rdu_part/logs/feed_points.log
+.PHONY: feed-points
