@@ -65,17 +65,17 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/2_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/
 	$(update_stamp)
 $(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb flow/common.tcl flow/views.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
-$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/%/cts.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/clock.tcl flow/%/cts.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) FORCE
 	$(update_stamp)
-$(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/checks.tcl flow/route_global.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+$(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/checks.tcl flow/route_global.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) FORCE
 	$(update_stamp)
 $(BUILD)/%/route.stamp: $(BUILD)/%/5_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
 	$(update_stamp)
-$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb $(FLOW_COMMON) flow/checks.tcl flow/final.tcl $(SDC_SOURCES) $$(SDC_$$*) FORCE
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb $(FLOW_COMMON) flow/checks.tcl flow/final.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) FORCE
 	$(update_stamp)
-$(BUILD)/%/gds.stamp: $(BUILD)/%/final.def scripts/def_to_gds.py FORCE
+$(BUILD)/%/gds.stamp: $(BUILD)/%/final.def scripts/def_to_gds.py $$(BLOCK_GDS_$$*) FORCE
 	$(update_stamp)
-$(BUILD)/%/final_views.stamp: $(BUILD)/%/final.odb flow/common.tcl flow/final_views.tcl $(SDC_SOURCES) FORCE
+$(BUILD)/%/final_views.stamp: $(BUILD)/%/final.odb $(BUILD)/%/final.spef flow/common.tcl flow/final_views.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
 
 FORCE:
@@ -83,7 +83,7 @@ FORCE:
 # Files that a stage writes beside its database.
 $(BUILD)/%/3_place.def $(BUILD)/%/3_place.v: $(BUILD)/%/3_place.odb ;
 $(BUILD)/%/3_place_slow.lib: $(BUILD)/%/3_place.lef ;
-$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef: $(BUILD)/%/final.odb ;
 
 # STAGES
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
@@ -96,16 +96,23 @@ views-rdu_part: $(BUILD)/rdu_part/3_place.lef
 
 # Clock tree to GDS and the final views. These are not part of all or CI yet.
 LATE_STAGES := cts grt route final gds
-cts-rdu_part: $(BUILD)/rdu_part/4_cts.odb
-grt-rdu_part: $(BUILD)/rdu_part/5_grt.odb
-route-rdu_part: $(BUILD)/rdu_part/5_route.odb
-final-rdu_part: $(BUILD)/rdu_part/final.odb
-gds-rdu_part: $(BUILD)/rdu_part/final.gds
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/5_grt.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/final.gds))
 final-views-rdu_part: $(BUILD)/rdu_part/views/rdu_part.lef
-.PHONY: $(addsuffix -rdu_part,$(LATE_STAGES)) final-views-rdu_part
+.PHONY: $(foreach stage,$(LATE_STAGES),$(addprefix $(stage)-,$(LEVELS))) final-views-rdu_part
 
 # Timing corners after placement: slow for setup, fast for hold.
 REPAIR_CORNERS := slow fast
+
+# From the clock tree on, the top times the partition by the views of its final layout. The LEF of the
+# final layout equals that of the placed one, so the top's floorplan keeps the placed one.
+FINAL_BLOCK_LIBS_rdu_part :=
+FINAL_BLOCK_LIBS_twill_rdu := $(BUILD)/rdu_part/views/rdu_part_slow.lib
+BLOCK_GDS_twill_rdu := $(BUILD)/rdu_part/final.gds
+$(BUILD)/rdu_part/views/rdu_part_slow.lib: $(BUILD)/rdu_part/views/rdu_part.lef ;
 
 # The top places the partition as an abstract of its placed layout.
 $(BUILD)/twill_rdu/synth.stamp $(BUILD)/twill_rdu/floorplan.stamp: $(BUILD)/rdu_part/3_place.lef
@@ -159,3 +166,4 @@ clean-flow:
 
 include tools/tools.mk
 -include model/model.mk tb/bench.mk
+include scripts/checks.mk

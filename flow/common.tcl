@@ -3,18 +3,37 @@ set results $::env(RESULTS_DIR)
 set vt_list $::env(VT_LIST)
 
 # LIBRARIES
+# Placement times the slow corner alone. Later stages name their corners in CORNERS, and each corner then
+# gets its own copy of the cell libraries. The SRAMs have one typical view, which serves every corner.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+set corner_process {slow SS typical TT fast FF}
+set library_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
 source $platform/liberty_suppressions.tcl
-foreach vt $vt_list {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option {}
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-}
-foreach macro $::env(KIT_MACROS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach view $::env(BLOCK_LIBS) {
-  read_liberty $view
+  set process [dict get $corner_process $corner]
+  foreach vt $vt_list {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty {*}$corner_option \
+        $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_[dict get $library_dates $group].lib.gz
+    }
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+  }
+  foreach macro $::env(KIT_MACROS) {
+    read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+  }
+  foreach view $::env(BLOCK_LIBS) {
+    read_liberty {*}$corner_option [string map [list _slow.lib _$corner.lib] $view]
+  }
 }
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -52,3 +71,9 @@ set scan_flop_map {
 
 # PLACEMENT
 set place_density 0.60
+
+# FILL
+set fill_cells {}
+foreach vt $vt_list {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

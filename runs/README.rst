@@ -1,13 +1,16 @@
 Runs
 ====
 
-Each run below took the RTL through synthesis, floorplan, power grid, scan
-swap and placement of one level, with the SS libraries, the 5% derates and the
-35 ps setup uncertainty of the constraints. Timing is read after placement on
-estimated parasitics with an ideal clock, so hold figures before the clock
-tree only show the channel inputs' -35 ps minimum delay and are not judged.
-No run has reached routing yet, so there is no routing overflow or DRC count.
-A positive WNS is the worst slack of a run in which every path met.
+Each run below took the RTL of one level through the flow to the stage
+named, with the 5% derates and the 35 ps setup uncertainty of the
+constraints. Runs that end at placement are timed at SS on estimated
+parasitics with an ideal clock, so their hold figures only show the channel
+inputs' -35 ps minimum delay and are not judged. Runs past the clock tree
+are timed with the tree propagated, setup at SS and hold at FF, on the
+parasitics of their last stage. Overflow counts gcell edges over their full
+capacity after global routing, and DRC the router's own violations after
+detailed routing. A positive WNS is the worst slack of a run in which every
+path met.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +69,51 @@ A positive WNS is the worst slack of a run in which every path met.
      - not routed
      - not run
      - 158,316
+   * - top-cts
+     - twill_rdu
+     - clock tree, global route failed
+     - +32.2 (estimated)
+     - 0
+     - -9.6
+     - failed (GRT-0116)
+     - not run
+     - 158,532
+   * - top-route
+     - twill_rdu
+     - GDS
+     - +57.0
+     - 0
+     - -23.9 (499 endpoints)
+     - see record
+     - 0
+     - 158,888
+   * - part-route-first
+     - rdu_part
+     - detailed route, 176 violations
+     - +24.0 (global route)
+     - 0
+     - +14.9 (global route)
+     - 0
+     - 176
+     - 10,828
+   * - part-final
+     - rdu_part
+     - GDS and views, whole sign-off run
+     - +35.4 (sign-off +43.9)
+     - 0
+     - +7.3 (sign-off +3.8)
+     - 0
+     - 0
+     - 10,929
+   * - part-ports
+     - rdu_part
+     - GDS and views, whole sign-off run
+     - +35.7 (sign-off +40.6)
+     - 0
+     - +9.2 (sign-off +7.3)
+     - 0
+     - 0
+     - 10,890
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -78,12 +126,22 @@ with their full outline). The records:
   (top-ports, top-placed).
 - ``flow_checks.rst``: the flow's own checks, each seen to fail once on a bad
   input.
+- ``partition_clock_tree.rst``: the partition's clock tree, its insertion
+  delay against the budget and the SRAM clock pins (part-final).
+- ``partition_route.rst``: routing, the register file's pin edge, the final
+  timing and views (part-route-first, part-final).
+- ``partition_signoff.rst``: the whole sign-off runs of the partition
+  (part-final, part-ports).
+- ``top_clock_tree.rst``: the top's trunk and partition tree, the spine
+  latency, the channel inputs' hold and the routed top (top-cts,
+  top-route).
 
 Stage times
 -----------
 
 Wall times on 8 threads, from a clean build folder, for the runs
-part-outline-53 and top-placed.
+part-outline-53 and top-placed, and from the clock tree on for part-ports
+and top-route.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +166,24 @@ part-outline-53 and top-placed.
      - 22
    * - block views
      - 3
+     - not built
+   * - clock tree and repair
+     - 17
+     - 11
+   * - global route and repair
+     - 12
+     - 14
+   * - detailed route
+     - 14
+     - 9
+   * - fill, final netlist and extraction
+     - 5
+     - 7
+   * - GDS (KLayout)
+     - 37
+     - 73
+   * - final views, three corners
+     - 15
      - not built
    * - floorplan check
      - 1

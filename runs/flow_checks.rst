@@ -35,6 +35,11 @@ top-placed.
    * - placement stage
      - ``global_connect`` taken out of copies of the scan and placement scripts
      - stops, ``12786 supply pins on no net``
+   * - GDS merge (``scripts/def_to_gds.py``)
+     - the LVT cell layouts left out, and only ``fakeram*`` allowed empty, on
+       the DEF of part-ports
+     - exit 1, ``ERROR: 82 cells have no layout: AND2x2_ASAP7_75t_L ...``,
+       with ``fakeregfile_128x64`` among them, and no GDS written
    * - ``make equivalence``
      - one AND2 of the placed netlist changed to an OR2
      - exit 2 (no answer) after 653 s of a 900 s budget, so the target fails

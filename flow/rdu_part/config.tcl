@@ -10,6 +10,8 @@ set start_utilization 53
 set spine_band 10.0
 set macro_halo 2.0
 set sram_pin_room 8.0
+# The register file's own M4 obstruction starts 0.1 um in from its pin edge, behind pins 0.024 um deep.
+set regfile_open_strip {0.024 0.100}
 
 # Role, instance pattern, lower left x and y, orientation. The map SRAMs of a channel face each other across
 # that channel's merge logic, so the west one is mirrored.
@@ -38,8 +40,24 @@ set supply_pin_layer M6
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set routing_adjustment 0.25
 
 # SCAN
 set scan_chains 16
 set scan_edge east
 set scan_exclude {}
+
+# CLOCK TREE
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 40
+# Leaves drive up to 64 clock pins at a slew of 60 ps, which keeps the tree at five levels. Smaller leaves
+# made it deeper and later.
+set clock_max_slew 60
+set clock_leaf_size 64
+set sram_clock_pins {clk rclk wclk}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 15

@@ -40,6 +40,27 @@ foreach inst $macros {
   }
 }
 
+# REGISTER FILE PIN EDGE
+# The router drops vias into the open strip behind the register file's pins, where they short its M4
+# supply rails. The strip is closed on M4 and M5.
+lassign $regfile_open_strip strip_start strip_end
+foreach inst $macros {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [expr {[$box xMax] - [ord::microns_to_dbu $strip_end]}]
+    set x2 [expr {[$box xMax] - [ord::microns_to_dbu $strip_start]}]
+  } else {
+    set x1 [expr {[$box xMin] + [ord::microns_to_dbu $strip_start]}]
+    set x2 [expr {[$box xMin] + [ord::microns_to_dbu $strip_end]}]
+  }
+  foreach layer {M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 [$box yMin] $x2 [$box yMax]
+  }
+}
+
 # PINS
 set half [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names [get_ports ch0_*] -region left:0-$half

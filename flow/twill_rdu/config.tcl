@@ -68,7 +68,32 @@ set supply_pin_layer M9
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25
 
 # SCAN
 set scan_chains 8
 set scan_exclude {u_reset_sync.*}
+
+# CLOCK TREE
+# The trunk runs from the pin along the south band to the spine and up its middle to the centre of the
+# partition clock pins, from where a balanced tree of the same cells reaches the eight pins.
+set clock_wire_layer M6
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_first 5.0
+set clock_trunk_step 110.0
+set spine_axis [expr {$part_width + $spine_width / 2}]
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 60
+set clock_leaf_size 64
+set sram_clock_pins {clk}
+# The spine registers are matched to the mean late arrival at the partition's own registers at SS, from the
+# partition's final run, added to the arrival at its clock pin.
+set partition_clock_latency 198.0
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_match_tolerance 10.0
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 15

@@ -62,6 +62,10 @@ for {set part 0} {$part < 8} {incr part} {
     set shape [odb::dbBPin_create $port]
     odb::dbBox_create $shape [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     $shape setPlacementStatus FIRM
+    # The port and the pin meet by abutment, but the global router still looks for a way into the pin from
+    # outside the partition's obstruction and finds 12 tracks for 360 nets a slot. The net is made special,
+    # so the routers leave it alone.
+    [$port getNet] setSpecial
   }
 }
 

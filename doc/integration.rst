@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+Twill-RDU is delivered as one top level, ``twill_rdu``, that contains eight
+placements of the hardened partition ``rdu_part``. Ports, packets and the
+behaviour at the ports are given in the Twill-RDU interface. This note lists
+what the chip needs to know to place and time the block.
+
+Clock and reset
+---------------
+
+- One clock, ``clk``, 900 MHz in function and 100 MHz in scan shift. The
+  clock pin is at the southwest corner of the block, beside channel 0.
+- Port budgets count from the mean clock arrival at the block's registers, as
+  the block is signed off. The chip tree must clock the block's neighbours at
+  that arrival, so the block publishes its insertion delay from the clock pin
+  to the mean register arrival once its clock tree is built. It is not
+  published yet: the top-level tree is not built in this version.
+- ``rst_n`` is asynchronous at the pin and must be held low for at least 8
+  cycles of a running clock. It is synchronized once inside the block.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (ps)
+     - output delay (ps)
+   * - ``rpt_*``, ``egr_*``, scan ports
+     - 0 to 500
+     - 0 to 500
+   * - ``chN_*``
+     - 0 to 445
+     - 0 to 445
+
+Each port is registered inside the block. The budgets of the partition ports
+inside the block are derived in the budget note.
+
+Floorplan and power
+-------------------
+
+- The block is about 388.8 x 490.0 um. Channels 0 to 7 are on the west edge
+  and 8 to 15 on the east edge, in order from the south. ``rpt_*`` is on the
+  north edge and ``egr_*`` on the south edge.
+- The block routes signals up to M7. M8 and M9 carry its power mesh, and the
+  chip is expected to feed the M9 straps at bump sites on a 100 um pitch.
+- The static drop is shared out 1.5% to the partitions and 1.5% to the top.
+
+Scan
+----
+
+There are 136 chains, each with its ports at one end of the spine: chains 0
+to 7 are the top's own and chain 8 + 16p + c is chain c of part p. In shift
+mode ``scan_en`` is held high. Chains invert at each flop (the scan flops
+have only an inverted output).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - state in this version
+   * - partition GDS, LEF and Liberty (slow, typical, fast)
+     - built by ``make`` from the routed partition
+   * - top-level GDS, LEF and Liberty
+     - not built yet (the top is placed, not routed)
+   * - netlists and SPEF
+     - built by the flow under ``build/``, not committed

@@ -1,0 +1,63 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/rdu_part/config.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/clock.tcl
+
+read_db $results/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $::env(DONT_USE)
+
+# PORT BUFFERS
+# Placement repair leaves a few ports wired straight to logic, and every switching port needs a buffer.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well ahead of the flops. Their clock
+# pins come off the net here and are hung on the register tree once it stands.
+set srams [detach_clock_pins $sram_clock_pins *]
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_size
+
+# SRAMS ON THE REGISTER TREE
+hang_on_register_tree $srams SDFH*
+detailed_placement
+global_connect
+
+# TREE
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# TIMING REPAIR
+# The port delays count from the mean register arrival, which only exists once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+# TIMING
+estimate_parasitics -placement
+report_design_area
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 > $results/4_cts_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 > $results/4_cts_hold_$corner.rpt
+}
+check_constrained $results/4_cts_unconstrained.rpt
+
+write_db $results/4_cts.odb
