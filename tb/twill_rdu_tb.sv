@@ -848,8 +848,7 @@ module twill_rdu_tb;
   endtask
 
   // TRAFFIC GENERATOR
-  int pressure_channel = -1;
-  int pressure_die = -1;
+  int pressure_die [CHANNELS] = '{default: -1};  // die kept busy with hard first failures
 
   always @(negedge clk) begin
     int channel;
@@ -875,35 +874,117 @@ module twill_rdu_tb;
         last_soft_send[channel] = cycle;
       end
     end
-    if (pressure_channel >= 0 && planned[pressure_channel][pressure_die] < model.contexts_per_die)
-      first_failure(pressure_channel, pressure_die, 1'b0, tag);
+    for (channel = 0; channel < CHANNELS; channel++)
+      if (pressure_die[channel] >= 0 && planned[channel][pressure_die[channel]] < model.contexts_per_die)
+        first_failure(channel, pressure_die[channel], 1'b0, tag);
   end
 
-  // DRAIN AND PROBE
-  // Every die then takes CONTEXTS/32 new hard contexts, which needs every slot free and every die released.
-  task automatic drain_and_probe();
-    logic [15:0] tag;
+  // DRAIN
+  task automatic drain();
     stage = "drain";
     traffic_on = 1'b0;
-    pressure_channel = -1;
-    for (int channel = 0; channel < CHANNELS; channel++)
+    pass_percent = 100;
+    egr_ready_mode = 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      pressure_die[channel] = -1;
       for (int die = 0; die < DIES; die++)
         if (hold_die[channel][die])
           release_holds(channel, die);
-    egr_ready_mode = 0;
+    end
     wait_settled("drain", DRAIN_LIMIT);
-    stage = "probe";
+  endtask
 
-    pass_percent = 100;
-    decoder_delay = 8;
+  // PROBE OF EVERY DIE
+  // Every die then takes CONTEXTS/32 new hard contexts, which needs every slot free and every die released.
+  // The decoder keeps its reports, and the run ends once every command is out.
+  task automatic probe_every_die();
+    logic [15:0] tag;
+    longint start;
+    stage = "probe";
     egr_ready_mode = 1;
     all_channels(100, 100);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int die = 0; die < DIES; die++)
+        hold_die[channel][die] = 1'b1;
     for (int round = 0; round < model.contexts_per_die; round++)
       for (int die = 0; die < DIES; die++)
         for (int channel = 0; channel < CHANNELS; channel++)
           if (model.channel_enable[channel])
             first_failure(channel, die, 1'b0, tag);
-    wait_settled("probe of every die", DRAIN_LIMIT);
+    start = cycle;
+    while (!link_idle() || count_state(STATE_WAITING) != model.live_total()) begin
+      if (cycle - start > DRAIN_LIMIT)
+        fail($sformatf("probe of every die: %0d of %0d contexts have their command", count_state(STATE_WAITING),
+                       model.live_total()));
+      wait_cycles(1);
+    end
+    if (model.expected_rejects.size() != 0)
+      fail($sformatf("probe of every die: %s owed", describe_reject(model.expected_rejects[0])));
+  endtask
+
+  // FILL EVERY CONTEXT
+  // Every slot of every die is taken, and one first failure more per die is rejected. The decoder then
+  // answers every command in a shuffled order, first with a failure and then with a pass, so that each
+  // report has to find its context by tag among full dies while other slots of the same number change.
+  task automatic answer_held(logic [1:0] kind);
+    int order [$];
+    int pick;
+    int index;
+    logic [63:0] word;
+    foreach (held_command[position])
+      order.push_back(position);
+    for (int position = order.size() - 1; position > 0; position--) begin
+      pick = random_below(position + 1);
+      index = order[position];
+      order[position] = order[pick];
+      order[pick] = index;
+    end
+    foreach (order[position]) begin
+      word = held_command[order[position]];
+      link_push(report_packet(kind, word[61:46], 4'(held_channel[order[position]]), word[45:42], word[41:28],
+                              word[27:16], 12'h010, word[15:10]), cycle);
+    end
+    held_command.delete();
+    held_channel.delete();
+  endtask
+
+  task automatic wait_all_out(string what);
+    longint start;
+    start = cycle;
+    while (!link_idle() || held_command.size() != model.live_total()) begin
+      if (cycle - start > DRAIN_LIMIT)
+        fail($sformatf("%s: %0d of %0d contexts have their command", what, held_command.size(),
+                       model.live_total()));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic fill_every_context();
+    logic [15:0] tag;
+    stage = "fill";
+    egr_ready_mode = 1;
+    all_channels(100, 100);
+
+    // MAX_HARD is 2, so that a retry count one too high turns the retry soft
+    write_config(ADDRESS_SOFT, {9'h0, 3'd2, 1'b0, 3'd3, 12'hfff, 4'd2});
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int die = 0; die < DIES; die++)
+        hold_die[channel][die] = 1'b1;
+    for (int round = 0; round <= model.contexts_per_die; round++)
+      for (int die = 0; die < DIES; die++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          first_failure(channel, die, 1'b0, tag);
+    wait_all_out("fill");
+    if (model.live_total() != CHANNELS * DIES * model.contexts_per_die)
+      fail($sformatf("fill: %0d contexts live", model.live_total()));
+
+    answer_held(KIND_FAILURE);
+    wait_all_out("fill, retries");
+    answer_held(KIND_PASS);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int die = 0; die < DIES; die++)
+        hold_die[channel][die] = 1'b0;
+    wait_settled("fill, passes", DRAIN_LIMIT);
   endtask
 
   // WORKLOAD
@@ -1040,18 +1121,18 @@ module twill_rdu_tb;
     if (rejects_seen != 1)
       fail($sformatf("%0d rejects where one was expected", rejects_seen));
 
-    for (int round = 0; round < DIES; round++)
+    for (int round = 0; round < 4 * DIES; round++)
       pick_round(round);
     reset_after_sense();
   endtask
 
   // PICK ORDER ROUNDS
-  // One die of every channel is held off by die_ready while it gets hard contexts and then a soft one, in
-  // consecutive cycles. Aging is stopped at class 3 in odd rounds and at 0, 1 or 2 in even ones. The soft command is left
-  // waiting at the head of the queue, so that no sense data are owed when a reset ends the round.
+  // One die of every channel is held off by die_ready while a soft context and hard ones turn ready in
+  // consecutive cycles, and every die of every channel takes one round at each aging class. The soft command
+  // is left waiting at the head of the queue, so that no sense data are owed when a reset ends the round.
   task automatic block_reset_pulse();
     rst_n = 1'b0;
-    wait_cycles(10);
+    wait_cycles(8);
     rst_n = 1'b1;
     wait_ready(2000);
   endtask
@@ -1061,34 +1142,44 @@ module twill_rdu_tb;
     logic [15:0] soft_tags [CHANNELS];
     int target [CHANNELS];
     int stalled [CHANNELS];
+    int level;
+    bit older_hard;
     bit waiting_ready;
     int done;
-    int classes;
     longint start;
+    longint window;
 
     stage = $sformatf("pick round %0d", round);
     all_channels(100, 100);
     pass_percent = 50;
     decoder_delay = 8;
-    classes = (round % 2) ? 3 : (round / 2) % 3;
-    write_config(ADDRESS_AGING, (classes == 0) ? 32'd15 : 32'd0);
+    level = round / DIES;
+    older_hard = (level == 3);
+
+    // Aging stops except in a window of 16 cycles per class, which holds exactly one tick per 16 cycles
+    // because both writes take the same path. Every context turns ready before the window opens.
+    link_push(config_packet(ADDRESS_AGING, 32'd15), cycle);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       target[channel] = (round + channel) % DIES;
       stalled[channel] = 0;
       gate_die[channel][target[channel]] = 1'b1;
       fall_delay[channel][target[channel]] = 16;
       refuse_soft[channel] = 1'b1;
-      for (int index = 0; index < model.contexts_per_die - 1; index++)
-        first_failure(channel, target[channel], 1'b0, tag);
+      if (older_hard)
+        for (int index = 0; index < model.contexts_per_die - 1; index++)
+          first_failure(channel, target[channel], 1'b0, tag);
       first_failure(channel, target[channel], 1'b1, soft_tags[channel]);
+      if (!older_hard)
+        first_failure(channel, target[channel], 1'b0, tag);
+    end
+    if (level > 0) begin
+      window = cycle + link_due.size() + 16;
+      link_push(config_packet(ADDRESS_AGING, 32'd0), window);
+      link_push(config_packet(ADDRESS_AGING, 32'd15), window + 16 * level);
     end
     while (!link_idle())
       wait_cycles(1);
-    if (classes != 0) begin
-      wait_cycles(16 * classes);
-      write_config(ADDRESS_AGING, 32'd15);
-    end
-    wait_cycles(24);
+    wait_cycles(12);
 
     for (int channel = 0; channel < CHANNELS; channel++)
       gate_die[channel][target[channel]] = 1'b0;
@@ -1117,8 +1208,8 @@ module twill_rdu_tb;
         else
           stalled[channel] = 0;
         if (stalled[channel] > 16)
-          fail($sformatf("pick round %0d: ch%0d die %0d free with a ready context but not picked", round, channel,
-                         target[channel]));
+          fail($sformatf("pick round %0d: ch%0d die %0d free with a ready context at class %0d but not picked",
+                         round, channel, target[channel], level));
       end
     end
 
@@ -1178,6 +1269,7 @@ module twill_rdu_tb;
     all_channels(90, 60);
     soft_channels = '1;
     soft_target = 1;
+    soft_fail_percent = 0;
     hard_permille = 150;
     traffic_on = 1'b1;
     wait_cycles(700);
@@ -1210,6 +1302,7 @@ module twill_rdu_tb;
     if (owed == 0)
       fail("reset: no sense data still arriving after the reset");
     all_channels(90, 95);
+    egr_ready_percent = 95;
     wait_ready(2000);
     wait_cycles(1);
     if (first_accept_cycle != first_ready_cycle)
@@ -1238,13 +1331,16 @@ module twill_rdu_tb;
     logic [15:0] tag;
     logic [15:0] wrap_tag;
     logic [15:0] enabled_tag;
+    logic [15:0] count_tag;
     int rejected;
+    longint start;
     soft_channels = 16'h000f;
     soft_target = 1;
     hard_permille = 60;
     pass_percent = 80;
     soft_fail_percent = 0;
     excluded[14][15] = 1'b1;
+    excluded[13][14] = 1'b1;
 
     // SENSES below three counts as three
     write_config(ADDRESS_SOFT, {9'h0, 3'd7, 1'b0, 3'd1, 12'hfff, 4'd8});
@@ -1272,12 +1368,41 @@ module twill_rdu_tb;
     write_config(ADDRESS_SOFT, {9'h0, 3'd3, 1'b0, 3'd5, 12'h600, 4'd2});
     while (!link_idle())
       wait_cycles(1);
-    fail_limit = 99;
-    failure_weights = 12'h800;
-    soft_channels = 16'h00f0;
-    wait_cycles(600);
+    fail_limit = 2;
+    soft_channels = 16'h0f00;
+
+    // a context of die 14 of ch13 fails twice
+    count_tag = new_tag();
+    hold_die[13][14] = 1'b1;
+    first_failure_at(13, 14, 14'h1b2c, count_tag);
+    for (int failures = 0; failures < 2; failures++) begin
+      start = cycle;
+      do begin
+        if (cycle - start > 2000)
+          fail($sformatf("config: no hard command after %0d failures of tag %h", failures, count_tag));
+        wait_cycles(1);
+        entry = model.find(4'd13, 4'd14, count_tag);
+      end while (entry == null || entry.state != STATE_WAITING);
+      drop_holds(13, 14);
+      hold_die[13][14] = 1'b1;
+      link_push(report_packet(KIND_FAILURE, count_tag, 4'd13, 4'd14, entry.block, entry.page, 12'h010, entry.step),
+                cycle);
+      while (!link_idle())
+        wait_cycles(1);
+    end
+    start = cycle;
+    while (entry.state != STATE_SENSING) begin
+      if (cycle - start > 2000)
+        fail($sformatf("config: no soft sequence after two failures of tag %h", count_tag));
+      wait_cycles(1);
+    end
+    hold_die[13][14] = 1'b0;
+    wait_cycles(200);
+
+    // no new soft context until the last write
     soft_channels = '0;
-    wait_cycles(400);
+    fail_limit = 1;
+    wait_cycles(200);
 
     write_config(ADDRESS_AGING, 32'h0);
     write_config(8'h03, 32'hffff_ffff);
@@ -1307,7 +1432,9 @@ module twill_rdu_tb;
     hard_channels = '1;
     wait_command(int'(enabled_tag), 2000, "config: channel 5 enabled again");
 
-    write_config(ADDRESS_SOFT, {9'h0, 3'd3, 1'b0, 3'd5, 12'h700, 4'd4});
+    write_config(ADDRESS_SOFT, {9'h0, 3'd3, 1'b0, 3'd4, 12'h700, 4'd4});
+    failure_weights = 12'h800;
+    fail_limit = 99;
     wait_cycles(600);
   endtask
 
@@ -1518,50 +1645,100 @@ module twill_rdu_tb;
   endtask
 
   // AGED SOFT CONTEXT
+  // On every channel two sequences hold both map buffers while a soft context of another die ages to class 3
+  // behind a stream of hard retries of its own die, and a young soft context of a third die follows. The aged
+  // context must take the first buffer that frees, and its die takes no hard pick until then. Its command is
+  // left waiting, and a reset ends the run.
   task automatic run_aging();
     logic [15:0] tag;
-    logic [15:0] aged_tag;
-    logic [15:0] young_tag;
+    logic [15:0] holder_tags [CHANNELS][2];
+    logic [15:0] aged_tags [CHANNELS];
+    logic [15:0] young_tags [CHANNELS];
+    int aged_die [CHANNELS];
+    bit picked [CHANNELS];
+    bit young_sent;
+    int done;
     longint class_three;
+    longint start;
+    rdu_context entry;
     all_channels(100, 100);
     egr_ready_mode = 1;
     pass_percent = 50;
     decoder_delay = 10;
     soft_fail_percent = 0;
     write_config(ADDRESS_SOFT, {9'h0, 3'd2, 1'b0, 3'd3, 12'hfff, 4'd15});
+    write_config(ADDRESS_AGING, 32'd2);
 
-    // two sequences hold both buffers of channel 3
-    first_failure(3, 0, 1'b1, tag);
-    watch_tag(tag);
-    wait_command(int'(tag), 500, "aging");
-    first_failure(3, 1, 1'b1, tag);
-    watch_tag(tag);
-    wait_command(int'(tag), 5000, "aging");
+    // two sequences hold both buffers of every channel
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        first_failure(channel, (channel + 4 * buffer) % DIES, 1'b1, holder_tags[channel][buffer]);
+        watch_tag(holder_tags[channel][buffer]);
+      end
+      for (int channel = 0; channel < CHANNELS; channel++)
+        wait_command(int'(holder_tags[channel][buffer]), 4000, "aging: sequences that hold the buffers");
+    end
+    start = cycle;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      do begin
+        if (cycle - start > 200)
+          fail($sformatf("aging: ch%0d soft commands not taken", channel));
+        entry = model.find(4'(channel), 4'((channel + 4) % DIES), holder_tags[channel][1]);
+        wait_cycles(1);
+      end while (entry.next_index < entry.senses);
 
-    // the aged soft context, with hard retries of its die behind it
-    first_failure(3, 2, 1'b1, aged_tag);
-    watch_tag(aged_tag);
-    pressure_channel = 3;
-    pressure_die = 2;
-    while (watch_accept[int'(aged_tag)] < 0)
+    // the aged soft contexts, with hard retries of their dies behind them
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      aged_die[channel] = (channel + 11) % DIES;
+      picked[channel] = 1'b0;
+      refuse_soft[channel] = 1'b1;
+      first_failure(channel, aged_die[channel], 1'b1, aged_tags[channel]);
+      watch_tag(aged_tags[channel]);
+      pressure_die[channel] = aged_die[channel];
+    end
+    while (watch_accept[int'(aged_tags[CHANNELS - 1])] < 0)
       wait_cycles(1);
-    class_three = watch_accept[int'(aged_tag)] + 3 * model.aging_period() + 64;
-    while (cycle < class_three + 100)
-      wait_cycles(1);
-    first_failure(3, 5, 1'b1, young_tag);
-    watch_tag(young_tag);
-    while (!watch_command.exists(int'(aged_tag))) begin
-      if (last_hard_command[3][2] > class_three + 32)
-        fail("aging: die 2 took a hard pick while its aged soft context waited for a buffer");
-      if (last_soft_command_cycle[3] > class_three && last_soft_command_tag[3] != aged_tag)
-        fail($sformatf("aging: tag %h took the buffer held for the aged soft context", last_soft_command_tag[3]));
+    class_three = watch_accept[int'(aged_tags[CHANNELS - 1])] + 3 * model.aging_period() + 64;
+    young_sent = 1'b0;
+    done = 0;
+    while (done < CHANNELS) begin
+      if (!young_sent && cycle >= class_three) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          first_failure(channel, (channel + 8) % DIES, 1'b1, young_tags[channel]);
+          watch_tag(young_tags[channel]);
+        end
+        young_sent = 1'b1;
+      end
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (picked[channel])
+          continue;
+        if (presenting_command[channel] && presented[channel][61:46] == aged_tags[channel]) begin
+          picked[channel] = 1'b1;
+          pressure_die[channel] = -1;
+          done++;
+          continue;
+        end
+        if (last_hard_command[channel][aged_die[channel]] > class_three + 32)
+          fail($sformatf("aging: ch%0d die %0d took a hard pick while its aged soft context waited for a buffer",
+                         channel, aged_die[channel]));
+        if (last_soft_command_cycle[channel] > class_three && last_soft_command_tag[channel] != aged_tags[channel])
+          fail($sformatf("aging: ch%0d tag %h took the buffer held for the aged soft context", channel,
+                         last_soft_command_tag[channel]));
+        if (presenting_command[channel] && presented[channel][63:62] == COMMAND_SOFT)
+          fail($sformatf("aging: ch%0d soft command for tag %h while the aged soft context waits", channel,
+                         presented[channel][61:46]));
+      end
       if (cycle > class_three + 12000)
-        fail("aging: the aged soft context starved");
+        fail("aging: an aged soft context starved");
       wait_cycles(1);
     end
-    $display("aging: aged soft context picked %0d cycles after its report",
-             watch_command[int'(aged_tag)] - watch_accept[int'(aged_tag)]);
-    pressure_channel = -1;
+    $display("aging: every aged soft context picked by cycle %0d, class 3 from cycle %0d", cycle, class_three);
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      pressure_die[channel] = -1;
+    block_reset_pulse();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      refuse_soft[channel] = 1'b0;
   endtask
 
   // MAIN
@@ -1623,7 +1800,11 @@ module twill_rdu_tb;
       "aging": run_aging();
       default: fail($sformatf("no run named %s", test_name));
     endcase
-    drain_and_probe();
+    drain();
+    if (test_name == "reject")
+      fill_every_context();
+    else
+      probe_every_die();
     $display("%s: %0d cycles, %0d reports, %0d hard and %0d soft sequences, %0d maps, %0d rejects", test_name,
              cycle, accepted_count, model.commands_hard, model.commands_soft, model.maps_done, rejects_seen);
     if (!failed)
