@@ -326,7 +326,7 @@ Registers
 Registers are written by configuration packets only and take effect for every
 packet that follows the write on ``rpt_data``. A context takes ``SENSES`` and ``DELTA`` when
 its report is handled, so a later write does not change a context that is
-already ready. ``AGING`` takes effect at the next aging tick.
+already ready. A new ``AGING`` period applies from the write on.
 
 .. list-table:: Partition registers
    :header-rows: 1

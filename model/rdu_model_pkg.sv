@@ -276,7 +276,7 @@ package rdu_model_pkg;
 
     function void release_context(rdu_context entry);
       contexts.delete({entry.channel, entry.die, entry.tag});
-      foreach (die_contexts[entry.channel][entry.die][index])
+      for (int index = 0; index < die_contexts[entry.channel][entry.die].size(); index++)
         if (die_contexts[entry.channel][entry.die][index] == entry) begin
           die_contexts[entry.channel][entry.die].delete(index);
           break;
@@ -295,7 +295,7 @@ package rdu_model_pkg;
       if (last_full < 0)
         return 1'b0;
       for (int die = 0; die < DIES; die++)
-        foreach (die_contexts[channel][die][index])
+        for (int index = 0; index < die_contexts[channel][die].size(); index++)
           if (die_contexts[channel][die][index].is_soft && die_contexts[channel][die][index].state == STATE_READY
               && die_contexts[channel][die][index].ready_cycle <= last_full + margin)
             return 1'b1;
@@ -309,7 +309,7 @@ package rdu_model_pkg;
       bit buffer_free;
       buffer_free = cross_check[channel] && soft_busy[channel] < 2 && cycle - full_until[channel] > 48
                     && !hold_possible(channel, cycle, 48);
-      foreach (die_contexts[channel][entry.die][index]) begin
+      for (int index = 0; index < die_contexts[channel][entry.die].size(); index++) begin
         other = die_contexts[channel][entry.die][index];
         if (other == entry || other.state != STATE_READY || other.ready_cycle >= entry.ready_cycle)
           continue;
