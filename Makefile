@@ -7,7 +7,7 @@ export FLOW_DIR := flow
 export VT_LIST := R L
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
-.PHONY: all ci ci-flow equivalence images clean-flow FORCE
+.PHONY: all ci ci-flow equivalence signoff images clean-flow FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -150,6 +150,20 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	  -rd cell_gds="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail $(BUILD)/$*/logs/gds.log; rm -f $@; exit 1; }; \
 	echo "$* gds $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/logs/gds.time
+
+# SIGN-OFF
+# Every level to GDS and its views, the sign-off command on each level, then the project's own checks on
+# the final netlists. Each step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat
+
+signoff: gds-rdu_part final-views-rdu_part gds-twill_rdu
+	@status=0; \
+	signoff run signoff/rdu_part.toml -j 8 || status=1; \
+	signoff run signoff/twill_rdu.toml -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef || status=1; \
+	done; \
+	exit $$status
 
 # PICTURES
 images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png
