@@ -126,6 +126,9 @@ with their full outline). The records:
   (top-ports, top-placed).
 - ``flow_checks.rst``: the flow's own checks, each seen to fail once on a bad
   input.
+- ``contexts_sizing.rst``: ``CONTEXTS`` after the first synthesis.
+- ``top_signoff.rst``: the first sign-off pass on the routed top (top-route),
+  without the function checks, and what it left open.
 - ``partition_clock_tree.rst``: the partition's clock tree, its insertion
   delay against the budget and the SRAM clock pins (part-final).
 - ``partition_route.rst``: routing, the register file's pin edge, the final
