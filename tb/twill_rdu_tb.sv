@@ -1199,7 +1199,7 @@ module twill_rdu_tb;
 
         // the die must be picked soon after it is free and its die_ready is high
         waiting_ready = 1'b0;
-        foreach (model.die_contexts[channel][target[channel]][index])
+        for (int index = 0; index < model.die_contexts[channel][target[channel]].size(); index++)
           if (model.die_contexts[channel][target[channel]][index].state == STATE_READY)
             waiting_ready = 1'b1;
         if (waiting_ready && model.owner[channel][target[channel]] == null && !presenting_command[channel]
@@ -1250,7 +1250,7 @@ module twill_rdu_tb;
     block_reset_pulse();
     refuse_soft[0] = 1'b0;
     sense_hold_until[0] = 0;
-    foreach (sense_start[0][index])
+    for (int index = 0; index < sense_start[0].size(); index++)
       sense_start[0][index] = cycle + 200;
     if (sense_idle_seen[0])
       fail("reset after sense: ch0_sense_idle high while its sense is owed");
