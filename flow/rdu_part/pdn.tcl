@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/rdu_part/config.tcl
+source $::env(FLOW_DIR)/sram_grid.tcl
 
 read_db $results/2_floorplan.odb
 
@@ -28,6 +29,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.* fakere
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+clear_sram_pin_edges fakeram* 0.040
 
 check_power_grid -net VDD
 check_power_grid -net VSS
