@@ -69,6 +69,7 @@ set m8_strap_offset [expr {$m6_strap_offset + ($m6_strap_width + $m6_strap_spaci
 set m9_strap_width 2.000
 set m9_strap_pitch 6.000
 set supply_pin_layer M9
+set channel_grid_halo 0.500   ;# um, partition grid halo above and below
 
 # ROUTING
 # scan_en reaches every spine flop, and held by case analysis its net would get no repair on routed wires.

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/twill_rdu/config.tcl
+source $::env(FLOW_DIR)/sram_grid.tcl
 
 read_db $results/2_floorplan.odb
 
@@ -44,9 +45,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # PARTITION GRID
 # The via stacks from the M9 straps land on the partition's M6 supply pins, through M7 and M8. The core
 # grid's M8 stops at the halo, so the partition grid carries its own M8 straps. Their offset counts from
-# the partition's lower edge, whose core starts one row up.
+# the partition's lower edge, whose core starts one row up. The halo above and below the partitions is
+# narrow, so that the core grid's M8 crosses the die in the channels and bands and joins the M9 straps over
+# the partitions to those of the spine and the edge strips.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rdu_part} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $channel_grid_halo $macro_halo $channel_grid_halo]
 add_pdn_stripe -grid partition -layer M8 -width $m8_strap_width \
   -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -pitch $m8_strap_pitch \
   -offset [expr {$row_height + $m8_strap_offset}]
@@ -115,6 +118,7 @@ foreach stack_via $stack_vias {
   }
 }
 puts "wide stacks: [dict size $wide_places] places, $removed M6-M7 arrays removed"
+clear_sram_pin_edges fakeram* 0.040
 
 check_power_grid -net VDD
 check_power_grid -net VSS
