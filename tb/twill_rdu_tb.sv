@@ -1130,6 +1130,8 @@ module twill_rdu_tb;
   // One die of every channel is held off by die_ready while a soft context and hard ones turn ready in
   // consecutive cycles, and every die of every channel takes one round at each aging class. The soft command
   // is left waiting at the head of the queue, so that no sense data are owed when a reset ends the round.
+  // The younger head stands in slot 1, 2 or 3 behind contexts of the other kind. Over the eight channels of
+  // one parity, each die number takes all six shapes at every class.
   task automatic block_reset_pulse();
     rst_n = 1'b0;
     wait_cycles(8);
@@ -1142,19 +1144,21 @@ module twill_rdu_tb;
     logic [15:0] soft_tags [CHANNELS];
     int target [CHANNELS];
     int stalled [CHANNELS];
+    bit probed [CHANNELS];
     int level;
+    int shape;
     bit older_hard;
     bit waiting_ready;
     int done;
     longint start;
     longint window;
+    rdu_context entry;
 
     stage = $sformatf("pick round %0d", round);
     all_channels(100, 100);
     pass_percent = 50;
     decoder_delay = 8;
     level = round / DIES;
-    older_hard = (level == 3);
 
     // Aging stops except in a window of 16 cycles per class, which holds exactly one tick per 16 cycles
     // because both writes take the same path. Every context turns ready before the window opens.
@@ -1162,15 +1166,22 @@ module twill_rdu_tb;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       target[channel] = (round + channel) % DIES;
       stalled[channel] = 0;
+      probed[channel] = 1'b0;
       gate_die[channel][target[channel]] = 1'b1;
       fall_delay[channel][target[channel]] = 16;
       refuse_soft[channel] = 1'b1;
+
+      // one to three contexts of the older kind, then the younger head in slot 1, 2 or 3
+      shape = (channel / 2 + target[channel] + level) % 6;
+      older_hard = (shape >= 3);
+      for (int index = 0; index <= shape % 3; index++) begin
+        first_failure(channel, target[channel], !older_hard, tag);
+        if (index == 0 && !older_hard)
+          soft_tags[channel] = tag;
+      end
+      first_failure(channel, target[channel], older_hard, tag);
       if (older_hard)
-        for (int index = 0; index < model.contexts_per_die - 1; index++)
-          first_failure(channel, target[channel], 1'b0, tag);
-      first_failure(channel, target[channel], 1'b1, soft_tags[channel]);
-      if (!older_hard)
-        first_failure(channel, target[channel], 1'b0, tag);
+        soft_tags[channel] = tag;
     end
     if (level > 0) begin
       window = cycle + link_due.size() + 16;
@@ -1194,6 +1205,14 @@ module twill_rdu_tb;
         if (presenting_command[channel] && presented[channel][63:62] == COMMAND_SOFT
             && presented[channel][61:46] == soft_tags[channel]) begin
           done++;
+
+          // The picked soft context keeps its slot, so a report for it now is returned.
+          if (!probed[channel]) begin
+            entry = model.find(4'(channel), 4'(target[channel]), soft_tags[channel]);
+            link_push(report_packet(KIND_PASS, entry.tag, entry.channel, entry.die, entry.block, entry.page,
+                                    12'h001, entry.step), cycle);
+            probed[channel] = 1'b1;
+          end
           continue;
         end
 
@@ -1214,9 +1233,10 @@ module twill_rdu_tb;
     end
 
     start = cycle;
-    while (!link_idle() || held_command.size() > 0) begin
+    while (!link_idle() || held_command.size() > 0 || model.expected_rejects.size() > 0) begin
       if (cycle - start > 2000)
-        fail($sformatf("pick round %0d: decoder reports not taken", round));
+        fail($sformatf("pick round %0d: %s", round, model.expected_rejects.size() > 0
+                       ? {describe_reject(model.expected_rejects[0]), " owed"} : "decoder reports not taken"));
       wait_cycles(1);
     end
     wait_cycles(8);
