@@ -1545,6 +1545,58 @@ module twill_rdu_tb;
     block_reset_pulse();
     for (int channel = 0; channel < CHANNELS; channel++)
       refuse_soft[channel] = 1'b0;
+    second_buffer_first();
+  endtask
+
+  // SECOND BUFFER FIRST
+  // On every channel the first map drains while the second sequence waits for its senses, so the second
+  // buffer finishes alone. A third sequence then refills the first buffer while egress is held, and both
+  // maps must leave once each when egress runs again.
+  task automatic second_buffer_first();
+    logic [15:0] first_tags [CHANNELS];
+    logic [15:0] second_tags [CHANNELS];
+    logic [15:0] tag;
+    rdu_context entry;
+    int ready;
+    longint start;
+    stage = "second buffer first";
+    egr_ready_mode = 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      first_failure(channel, (channel + 1) % DIES, 1'b1, first_tags[channel]);
+      first_failure(channel, (channel + 6) % DIES, 1'b1, second_tags[channel]);
+    end
+
+    // hold the senses of the second sequence until every first map has left
+    start = cycle;
+    do begin
+      if (cycle - start > 12000)
+        fail("second buffer first: first maps not drained");
+      wait_cycles(1);
+      ready = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        foreach (sense_queue[channel][index])
+          if (sense_queue[channel][index][61:46] == second_tags[channel])
+            sense_start[channel][index] = cycle + 1000;
+        entry = model.find(4'(channel), 4'((channel + 6) % DIES), second_tags[channel]);
+        if (model.find(4'(channel), 4'((channel + 1) % DIES), first_tags[channel]) == null
+            && entry != null && entry.next_index == entry.senses)
+          ready++;
+      end
+    end while (ready < CHANNELS);
+
+    egr_ready_mode = 2;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      foreach (sense_start[channel][index])
+        sense_start[channel][index] = cycle;
+      first_failure(channel, (channel + 11) % DIES, 1'b1, tag);
+    end
+    start = cycle;
+    while (model.finished.size() < 2 * CHANNELS) begin
+      if (cycle - start > 12000)
+        fail($sformatf("second buffer first: %0d maps finished of %0d", model.finished.size(), 2 * CHANNELS));
+      wait_cycles(16);
+    end
+    egr_ready_mode = 1;
   endtask
 
   // REJECTS
