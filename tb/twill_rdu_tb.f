@@ -3,10 +3,10 @@
 // latency      R10             hard reports to idle dies of all 16 channels
 // burst        R2 R8 P1 P2 P3  32 dies of one partition, reports to one die in consecutive cycles, then 64
 //                              rounds in which one die of every channel, held off by die_ready, has a soft
-//                              head at a set aging class and hard heads older or younger than it, the younger
-//                              head in slot 1, 2 or 3, so that every die of every channel is picked at each
-//                              class; a report for the picked soft context is returned, a reset ends each
-//                              round, and last a reset between a soft command and its sense
+//                              head at a set aging class and hard heads older or younger than it, so that
+//                              every die of every channel is picked at each class and has its soft head in
+//                              each slot once; a report for the picked soft context is returned, a reset ends
+//                              each round, and last a reset between a soft command and its sense
 // reset        R6 R7 R9 P4     reset with sense data in flight, access in the first ready cycle, failure
 //                              reports for reads lost at the reset
 // config       -               RETRY, SOFT, AGING and CHANNEL_ENABLE writes in traffic

@@ -1130,8 +1130,10 @@ module twill_rdu_tb;
   // One die of every channel is held off by die_ready while a soft context and hard ones turn ready in
   // consecutive cycles, and every die of every channel takes one round at each aging class. The soft command
   // is left waiting at the head of the queue, so that no sense data are owed when a reset ends the round.
-  // The younger head stands in slot 1, 2 or 3 behind contexts of the other kind. Over the eight channels of
-  // one parity, each die number takes all six shapes at every class.
+  // Over its four rounds every die has its soft head picked from each of the four slots. In slot 0 the soft
+  // head is followed by up to two more soft contexts and then a hard one, and in slot 1, 2 or 3 it follows
+  // as many hard ones. Over the eight channels of one parity, each die number takes every soft slot twice at
+  // every class.
   task automatic block_reset_pulse();
     rst_n = 1'b0;
     wait_cycles(8);
@@ -1146,7 +1148,8 @@ module twill_rdu_tb;
     int stalled [CHANNELS];
     bit probed [CHANNELS];
     int level;
-    int shape;
+    int soft_slot;
+    int older_count;
     bit older_hard;
     bit waiting_ready;
     int done;
@@ -1171,10 +1174,11 @@ module twill_rdu_tb;
       fall_delay[channel][target[channel]] = 16;
       refuse_soft[channel] = 1'b1;
 
-      // one to three contexts of the older kind, then the younger head in slot 1, 2 or 3
-      shape = (channel / 2 + target[channel] + level) % 6;
-      older_hard = (shape >= 3);
-      for (int index = 0; index <= shape % 3; index++) begin
+      // one to three contexts of the older kind, then the younger head
+      soft_slot = (channel / 2 + target[channel] + level) % 4;
+      older_hard = (soft_slot > 0);
+      older_count = older_hard ? soft_slot : 1 + (channel / 2 + target[channel]) % 3;
+      for (int index = 0; index < older_count; index++) begin
         first_failure(channel, target[channel], !older_hard, tag);
         if (index == 0 && !older_hard)
           soft_tags[channel] = tag;
