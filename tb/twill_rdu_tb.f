@@ -13,8 +13,9 @@
 // backpressure R4 P5           cmd_ready low while eight contexts turn ready on one channel, then long and
 //                              random cmd_ready stalls on every channel
 // interleave   R3 P2           two soft sequences on every channel fill both map buffers while egress is
-//                              held, soft contexts of every other die wait, then the maps drain; last the
-//                              second buffer finishes alone and waits while the first one refills
+//                              held, soft contexts of every other die wait, then the maps drain; last, in the
+//                              odd partitions, the second buffer finishes alone and waits while the first one
+//                              refills
 // reject       R1 R8           full dies, unexpected reports, reject bursts from four rows; then every
 //                              context of every die is filled, one report more per die is rejected, and
 //                              every context takes a failure and then a pass in shuffled order

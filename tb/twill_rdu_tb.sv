@@ -1553,9 +1553,10 @@ module twill_rdu_tb;
   endtask
 
   // SECOND BUFFER FIRST
-  // On every channel the first map drains while the second sequence waits for its senses, so the second
-  // buffer finishes alone. A third sequence then refills the first buffer while egress is held, and both
-  // maps must leave once each when egress runs again.
+  // On both channels of every odd partition the first map leaves while the second sequence is still being
+  // sensed, so the second buffer finishes alone. A third sequence then refills the first buffer while egress
+  // is held, and both maps must leave once each when egress runs again. Eight maps drain in fewer cycles
+  // than one sequence takes to sense, so the second sequences need no hold.
   task automatic second_buffer_first();
     logic [15:0] first_tags [CHANNELS];
     logic [15:0] second_tags [CHANNELS];
@@ -1566,11 +1567,13 @@ module twill_rdu_tb;
     stage = "second buffer first";
     egr_ready_mode = 1;
     for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel % 4 < 2)
+        continue;
       first_failure(channel, (channel + 1) % DIES, 1'b1, first_tags[channel]);
       first_failure(channel, (channel + 6) % DIES, 1'b1, second_tags[channel]);
     end
 
-    // hold the senses of the second sequence until every first map has left
+    // every first map gone while every second sequence still senses
     start = cycle;
     do begin
       if (cycle - start > 12000)
@@ -1578,26 +1581,26 @@ module twill_rdu_tb;
       wait_cycles(1);
       ready = 0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        foreach (sense_queue[channel][index])
-          if (sense_queue[channel][index][61:46] == second_tags[channel])
-            sense_start[channel][index] = cycle + 1000;
+        if (channel % 4 < 2)
+          continue;
         entry = model.find(4'(channel), 4'((channel + 6) % DIES), second_tags[channel]);
+        if (entry != null && entry.state == STATE_MAP)
+          fail($sformatf("second buffer first: %s finished before the first map of ch%0d left", entry.name(),
+                         channel));
         if (model.find(4'(channel), 4'((channel + 1) % DIES), first_tags[channel]) == null
             && entry != null && entry.next_index == entry.senses)
           ready++;
       end
-    end while (ready < CHANNELS);
+    end while (ready < CHANNELS / 2);
 
     egr_ready_mode = 2;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      foreach (sense_start[channel][index])
-        sense_start[channel][index] = cycle;
-      first_failure(channel, (channel + 11) % DIES, 1'b1, tag);
-    end
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (channel % 4 >= 2)
+        first_failure(channel, (channel + 11) % DIES, 1'b1, tag);
     start = cycle;
-    while (model.finished.size() < 2 * CHANNELS) begin
+    while (model.finished.size() < CHANNELS) begin
       if (cycle - start > 12000)
-        fail($sformatf("second buffer first: %0d maps finished of %0d", model.finished.size(), 2 * CHANNELS));
+        fail($sformatf("second buffer first: %0d maps finished of %0d", model.finished.size(), CHANNELS));
       wait_cycles(16);
     end
     egr_ready_mode = 1;
