@@ -20,7 +20,8 @@
 //                              context of every die is filled, one report more per die is rejected, and
 //                              every context takes a failure and then a pass in shuffled order
 // aging        -               on every channel an aged soft context behind hard retries of its own die,
-//                              a different die on each channel, while two sequences hold both map buffers
+//                              a different die on each channel, while two sequences hold both map buffers;
+//                              then die 4 on every channel, with the aged context in each slot
 // Every run also checks R2 and P6: no second command for a context and step, no command to a reserved
 // die or to a die whose die_ready has been low since its release, the oldest ready head of each kind
 // first, at most two soft sequences a channel until their maps start on egr_*, valid and data held on

@@ -1727,19 +1727,36 @@ module twill_rdu_tb;
   // On every channel two sequences hold both map buffers while a soft context of another die ages to class 3
   // behind a stream of hard retries of its own die, and a young soft context of a third die follows. The aged
   // context must take the first buffer that frees, and its die takes no hard pick until then. Its command is
-  // left waiting, and a reset ends the run.
+  // left waiting, and a reset ends the phase. The first phase gives each channel its own aged die, and the
+  // second takes die 4 on every channel, with the aged context behind zero to three older hard ones so that
+  // it stands in each slot.
   task automatic run_aging();
+    int aged_die [CHANNELS];
+    int older_hard [CHANNELS];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      aged_die[channel] = (channel + 11) % DIES;
+      older_hard[channel] = 0;
+    end
+    aged_phase(aged_die, older_hard);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      aged_die[channel] = 4;
+      older_hard[channel] = (channel / 2) % 4;
+    end
+    aged_phase(aged_die, older_hard);
+  endtask
+
+  task automatic aged_phase(int aged_die [CHANNELS], int older_hard [CHANNELS]);
     logic [15:0] tag;
     logic [15:0] holder_tags [CHANNELS][2];
     logic [15:0] aged_tags [CHANNELS];
     logic [15:0] young_tags [CHANNELS];
-    int aged_die [CHANNELS];
     bit picked [CHANNELS];
     bit young_sent;
     int done;
     longint class_three;
     longint start;
     rdu_context entry;
+    stage = "aged soft context";
     all_channels(100, 100);
     egr_ready_mode = 1;
     pass_percent = 50;
@@ -1751,7 +1768,7 @@ module twill_rdu_tb;
     // two sequences hold both buffers of every channel
     for (int buffer = 0; buffer < 2; buffer++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        first_failure(channel, (channel + 4 * buffer) % DIES, 1'b1, holder_tags[channel][buffer]);
+        first_failure(channel, (aged_die[channel] + 5 + 4 * buffer) % DIES, 1'b1, holder_tags[channel][buffer]);
         watch_tag(holder_tags[channel][buffer]);
       end
       for (int channel = 0; channel < CHANNELS; channel++)
@@ -1762,15 +1779,16 @@ module twill_rdu_tb;
       do begin
         if (cycle - start > 200)
           fail($sformatf("aging: ch%0d soft commands not taken", channel));
-        entry = model.find(4'(channel), 4'((channel + 4) % DIES), holder_tags[channel][1]);
+        entry = model.find(4'(channel), 4'((aged_die[channel] + 9) % DIES), holder_tags[channel][1]);
         wait_cycles(1);
       end while (entry.next_index < entry.senses);
 
     // the aged soft contexts, with hard retries of their dies behind them
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      aged_die[channel] = (channel + 11) % DIES;
       picked[channel] = 1'b0;
       refuse_soft[channel] = 1'b1;
+      for (int index = 0; index < older_hard[channel]; index++)
+        first_failure(channel, aged_die[channel], 1'b0, tag);
       first_failure(channel, aged_die[channel], 1'b1, aged_tags[channel]);
       watch_tag(aged_tags[channel]);
       pressure_die[channel] = aged_die[channel];
@@ -1783,7 +1801,7 @@ module twill_rdu_tb;
     while (done < CHANNELS) begin
       if (!young_sent && cycle >= class_three) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
-          first_failure(channel, (channel + 8) % DIES, 1'b1, young_tags[channel]);
+          first_failure(channel, (aged_die[channel] + 13) % DIES, 1'b1, young_tags[channel]);
           watch_tag(young_tags[channel]);
         end
         young_sent = 1'b1;
@@ -1808,7 +1826,8 @@ module twill_rdu_tb;
                          presented[channel][61:46]));
       end
       if (cycle > class_three + 12000)
-        fail("aging: an aged soft context starved");
+        fail($sformatf("aging: the aged soft context of ch%0d die %0d starved", first_waiting(picked),
+                       aged_die[first_waiting(picked)]));
       wait_cycles(1);
     end
     $display("aging: every aged soft context picked by cycle %0d, class 3 from cycle %0d", cycle, class_three);
@@ -1819,6 +1838,13 @@ module twill_rdu_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       refuse_soft[channel] = 1'b0;
   endtask
+
+  function automatic int first_waiting(bit picked [CHANNELS]);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (!picked[channel])
+        return channel;
+    return 0;
+  endfunction
 
   // MAIN
   // The design's own assertions stay off until the reset has reached every unit, since a random start state
