@@ -25,6 +25,8 @@ package rdu_model_pkg;
   localparam int ZONES = 8;
   localparam int BEATS_PER_SENSE = 1024;
   localparam int BEATS_PER_MAP = 256;
+  localparam int PARTITIONS = CHANNELS / 2;
+  localparam int MAP_DONE_MARGIN = 8;     // cycles from the last sense beat until the buffer is seen full
 
   typedef enum int {
     STATE_READY,
@@ -199,6 +201,8 @@ package rdu_model_pkg;
     int soft_busy [CHANNELS];             // soft sequences from first command to the start of their map
     longint full_until [CHANNELS];        // last cycle with both map buffers taken
     rdu_context finished [$];             // complete maps in the order they finished
+    int partition_channel [PARTITIONS];   // channel of the last map on egr_*, -1 before the first
+    longint partition_start [PARTITIONS]; // first beat of that map
 
     // die reservations as seen at the pins
     rdu_context owner [CHANNELS][DIES];
@@ -238,6 +242,10 @@ package rdu_model_pkg;
       finished.delete();
       expected_rejects.delete();
       expected_reject_cycles.delete();
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        partition_channel[partition] = -1;
+        partition_start[partition] = -1;
+      end
       for (int channel = 0; channel < CHANNELS; channel++) begin
         idle_seen[channel] = 1'b0;
         soft_live[channel] = 0;
@@ -558,6 +566,23 @@ package rdu_model_pkg;
       if (soft_busy[channel] == 2)
         full_until[channel] = cycle;
       soft_busy[channel]--;
+      return map_order(channel, entry, cycle);
+    endfunction
+
+    // A partition picks its next map as the last word of the previous one is read, well after that map's
+    // first beat reached egr_*. A map of the other channel finished before that beat was waiting at the
+    // pick, so the channel that sent the previous map must not send this one.
+    function string map_order(int channel, rdu_context entry, longint cycle);
+      int partition;
+      partition = channel / 2;
+      if (partition_channel[partition] == channel)
+        foreach (finished[index])
+          if (int'(finished[index].channel) == (channel ^ 1)
+              && finished[index].sense_end_cycle + MAP_DONE_MARGIN < partition_start[partition])
+            return $sformatf("%s is the second map in a row from ch%0d while the map of %s waits since cycle %0d",
+                             entry.name(), channel, finished[index].name(), finished[index].sense_end_cycle);
+      partition_channel[partition] = channel;
+      partition_start[partition] = cycle;
       return "";
     endfunction
 
