@@ -133,13 +133,14 @@ has 609 feed points a net.
 Next
 ----
 
-Neither idea below has been tried.
-
 - Break the mirror symmetry of M9 inside the spine, where the straps land on
   no partition, so that a VDD bump feeds a strap there. The strap at
   x 217.584 um is VSS by symmetry but lies under an east VDD pad. The grid
   tool builds only symmetric patterns, so this needs an edit of the database
   after the grid is built, with the M8-M9 vias of that strap moved to the
-  other net.
+  other net. Not tried. Since run top-channel the spine is no longer the
+  worst place.
 - Run M8 straps across the full width in the channels and bands, so that
-  the spine's M8 and the partitions' M8 meet M9 straps in common.
+  the spine's M8 and the partitions' M8 meet M9 straps in common. Done in
+  run top-channel with a narrower partition halo above and below (record
+  SRAM pin edges and the channel grid).

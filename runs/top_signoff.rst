@@ -165,3 +165,49 @@ across both levels (``make check-flat``), which times the partitions by
 their netlists and parasitics instead of their views, reads +36.1 ps of
 setup at SS and +13.6 ps of hold at FF as its worst, and the flat clock
 check gives 543.3 ps of insertion and 43.8 ps of skew.
+
+Whole run of top-channel
+------------------------
+
+The whole run on the layout of top-channel (``signoff run
+signoff/twill_rdu.toml --record -j 10``, 56 minutes, commit 520f62c, with
+the pending rows of top-dense) ended::
+
+  OPEN  ir           0 of 2 items passed, 1734 s
+        fail drop/VDD: 2.6827 % (at most 1.5), 18.8 mV at u_part3 (92.34, 425.934)
+        fail drop/VSS: 2.8161 % (at most 1.5), 19.7 mV at u_part5 (306.828, 185.55)
+  FAIL  drc          3 of 4 items passed, 3360 s
+        fail pending/rule/M4.S.2: nothing fails under the pending row twill_rdu:drc:rule/M4.S.2: remove the row
+  SIGNOFF FAIL twill_rdu (not signed off): 27 passed; failed: drc; open: ir
+
+The DRC deck found no marker beyond the stock rules, so the M4 spacing row
+was stale, and it has been removed from ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-dense
+     - top-channel
+   * - setup at SS
+     - +40.6 ps
+     - +32.1 ps
+   * - hold at FF
+     - +1.8 ps
+     - +9.1 ps
+   * - M4.S.2 markers
+     - 66
+     - 0
+   * - drop, VDD and VSS
+     - 3.96%, 2.87%
+     - 2.68%, 2.82%
+   * - power at TT
+     - 254.9 mW
+     - 255.0 mW
+
+A second run at commit fd78952 was started together with the partition's.
+The partition run empties its report folder when it starts, and the top's
+drop takes each partition's power from that report. On the same layout the
+top's drop came out at 2.20% on VDD with VSS passing, so that run is not
+used, and it was stopped before its DRC. The top now runs only after the
+partition's run has ended.
