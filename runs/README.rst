@@ -132,6 +132,15 @@ path met.
      - none reported
      - 0
      - 159,247
+   * - top-channel
+     - twill_rdu
+     - GDS and views, whole sign-off run
+     - +34.7 (sign-off +32.1)
+     - 0
+     - +5.9 (sign-off +9.1)
+     - none reported
+     - 0
+     - 159,452
    * - part-route-first
      - rdu_part
      - detailed route, 176 violations
@@ -168,6 +177,15 @@ path met.
      - none reported
      - 0
      - 10,813
+   * - part-pinedge
+     - rdu_part
+     - GDS and views, whole sign-off run
+     - +44.7 (sign-off +52.5)
+     - 0
+     - +8.8 (sign-off +3.5)
+     - 0 (6 gcell edges over the adjusted capacity)
+     - 0
+     - 10,813
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -182,8 +200,8 @@ with their full outline). The records:
   input.
 - ``contexts_sizing.rst``: ``CONTEXTS`` after the first synthesis.
 - ``top_signoff.rst``: the first sign-off pass on the routed top (top-route),
-  without the function checks, and the whole runs of top-gates and
-  top-dense.
+  without the function checks, and the whole runs of top-gates, top-dense
+  and top-channel.
 - ``rtl_freeze.rst``: the RTL freeze, its coverage and mutant figures, and
   the surviving mutants.
 - ``partition_clock_tree.rst``: the partition's clock tree, its insertion
@@ -191,7 +209,7 @@ with their full outline). The records:
 - ``partition_route.rst``: routing, the register file's pin edge, the final
   timing and views (part-route-first, part-final).
 - ``partition_signoff.rst``: the whole sign-off runs of the partition
-  (part-final, part-ports, part-gates).
+  (part-final, part-ports, part-gates, part-pinedge).
 - ``top_clock_tree.rst``: the top's trunk and partition tree, the spine
   latency, the channel inputs' hold and the routed top (top-cts,
   top-route).
@@ -201,6 +219,9 @@ with their full outline). The records:
 - ``top_grid_density.rst``: the top's static drop fed at the bumps, with 2 um
   M8 and M9 straps and M8 over the partitions, and the stacks limited to
   two cut columns (top-strip-copy, top-grid-dense, top-dense).
+- ``top_channel_grid.rst``: the SRAM grid's vias at the SRAM pin edge, M8
+  across the channels and bands, and the SRAM power in the static drop
+  (part-pinedge, top-channel).
 
 Stage times
 -----------
@@ -264,11 +285,13 @@ and top-route.
 ``make ci-flow`` (synthesis to placement of rdu_part and its floorplan check)
 took 35 s, and ``make equivalence`` 26 s. ``make ci`` adds the early sign-off
 runs (the top's on its synthesized netlist, 84 s) and ``signoff run --only
-lock,design,bench,mutants,coverage`` of both levels. In a clean clone of commit 57c55fb, with an empty
-home folder, ``.ci/run`` took 17 min 42 s and passed, most of it in the
-mutant runs (4.4 minutes for the partition, 9.7 for the top).
+lock,design,bench,mutants,coverage`` of both levels. In a clean clone of
+commit 5043600, with an empty home folder, ``.ci/run`` took 25 min 47 s and
+passed, on a machine that also ran the top's whole sign-off run (17 min 42 s
+at commit 57c55fb on a quiet machine), most of it in the mutant runs.
 
-From a build folder with no layout, ``make gds-rdu_part final-views-rdu_part
-gds-twill_rdu final-views-twill_rdu`` took 4 min 54 s on 8 threads at commit
-e9a4ca4. The whole sign-off runs took 17.5 minutes (partition) and
-45 minutes (top) at ``-j 14``, most of the top's in DRC.
+The layout of both levels, from the power grid on, took 3 min 12 s
+(partition) and 4 min 31 s (top) on 8 and 6 threads at commit 520f62c. The
+whole sign-off runs at commit 5043600 took 17 minutes (partition,
+``-j 14``) and 48 minutes (top, ``-j 14``, run after the partition's),
+most of the top's in DRC.

@@ -211,3 +211,21 @@ drop takes each partition's power from that report. On the same layout the
 top's drop came out at 2.20% on VDD with VSS passing, so that run is not
 used, and it was stopped before its DRC. The top now runs only after the
 partition's run has ended.
+
+Whole run at commit 5043600
+---------------------------
+
+The same layout with the bench of commit 5043600, run after the partition's
+whole run had ended (``signoff run signoff/twill_rdu.toml --record -j 14``,
+48 minutes, the last part beside a CI run in a clean clone)::
+
+  OPEN  ir           0 of 2 items passed, 1779 s
+        fail drop/VDD: 2.6827 % (at most 1.5), 18.8 mV at u_part3 (92.34, 425.934)
+        fail drop/VSS: 2.8161 % (at most 1.5), 19.7 mV at u_part5 (306.828, 185.55)
+  PASS  drc          3 of 3 items passed, 2873 s
+  SIGNOFF OPEN twill_rdu (not signed off): 28 passed; open: ir
+
+Setup is +32.1 ps at SS (``egr_ready`` into the egress port register), hold
++9.1 ps at FF (``scan_in[65]`` into ``u_part3``), power 255.0 mW, lines and
+branches 100% and 99.7%, and the benches catch 29 of 30 drawn mutants and
+17 of 20 in control logic.
