@@ -4,8 +4,9 @@ STAGES := synth floorplan pdn scan place
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR := flow
-export VT_LIST := R L
-export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+# SLVT serves the clock trees alone: its cells are swapped in after the tree is balanced.
+export VT_LIST := R L SL
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_SL
 
 .PHONY: all ci ci-flow equivalence signoff images clean-flow FORCE
 .SECONDEXPANSION:

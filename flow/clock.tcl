@@ -97,3 +97,39 @@ proc hang_on_register_tree {srams flop_pattern} {
     incr count
   }
 }
+
+# FAST CLOCK CELLS
+# Walks the tree from the clock port through buffers and clock gates and swaps each for its twin of the
+# given Vt, same size and footprint. The tree is built and balanced with the regular cells first.
+proc swap_clock_cells {port vt_suffix} {
+  set db [ord::get_db]
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set swapped 0
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $name]} {
+        continue
+      }
+      if {[string match ICG* $name] && [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} {
+        continue
+      }
+      set twin [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $name "_ASAP7_75t_$vt_suffix"]]
+      if {$twin eq "NULL"} {
+        error "no $vt_suffix twin of $name"
+      }
+      if {[$twin getName] ne $name} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  puts "clock cells swapped to $vt_suffix: $swapped"
+}

@@ -60,6 +60,7 @@ set sram_clock_pins {clk rclk wclk}
 # The ICGx1 of the RTL needs a buffer behind it even for 20 flops, which costs a stage on 61% of the
 # sinks. The gates are sized up to this cell before the tree is built.
 set clock_gate_cell ICGx8DC_ASAP7_75t_L
+set clock_vt SL                                         ;# tree cells after balancing
 set clock_pin_driver BUFx24_ASAP7_75t_L                 ;# the top's last clock buffer, about 20 um from the pin
 
 # TIMING REPAIR

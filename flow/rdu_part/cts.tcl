@@ -38,6 +38,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # SRAMS ON THE REGISTER TREE
 hang_on_register_tree $srams SDFH*
 detailed_placement
+
+# SLVT TREE
+# LVT clock cells put the flops up to 195 ps and the SRAMs up to 204 ps behind the pin, against the plan's
+# 190 ps. Their SLVT twins take about 25 ps off every sink.
+swap_clock_cells clk $clock_vt
 global_connect
 
 # TREE

@@ -90,6 +90,7 @@ set clock_trunk_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_first 5.0
 set clock_trunk_step 110.0
 set spine_axis [expr {$spine_left + $spine_width / 2}]
+set clock_vt SL                                         ;# tree cells after balancing
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 40

@@ -148,6 +148,11 @@ foreach inst [$block getInsts] {
 }
 hang_on_register_tree $srams SDFH*
 detailed_placement
+
+# SLVT TREE
+# With LVT cells the trunk and the partition tree reach the partition pins at 335 ps, against the plan's
+# 330 ps. Their SLVT twins reach them about 40 ps sooner. The spine's delay cells below stay LVT.
+swap_clock_cells clk $clock_vt
 global_connect
 estimate_parasitics -placement
 
