@@ -1,5 +1,10 @@
 set insertion_limit $::env(INSERTION_LIMIT)
 set skew_limit $::env(SKEW_LIMIT)
+set top_budget $::env(TOP_TREE_BUDGET)
+set slot_spread_budget $::env(SLOT_SPREAD_BUDGET)
+set partition_budget $::env(PARTITION_TREE_BUDGET)
+set partition_skew_budget $::env(PARTITION_SKEW_BUDGET)
+set spine_match_budget $::env(SPINE_MATCH_BUDGET)
 source scripts/flat_design.tcl
 read_sdc constraints/twill_rdu_func.sdc
 
@@ -38,9 +43,53 @@ foreach group [lsort [dict keys $arrivals]] {
   puts [format "%-16s %6d %9.1f %9.1f %9.1f" $group [llength $values] [lindex $values 0] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
 }
+
+# PLAN BUDGETS
+# Each partition copy is measured from its own clock pin, flops and SRAMs together.
+set pin_arrivals {}
+set partition_failures {}
+set partition_flop_times {}
 foreach copy [lsort [lmap copy $copies {get_full_name $copy}]] {
   set at [get_property [get_pins $copy/clk] arrival_max_rise]
-  puts [format "%-16s clock pin at %.1f ps" $copy $at]
+  if {![string is double -strict $at] || abs($at) > 1e6 ||
+      ![dict exists $arrivals $copy] || ![dict exists $arrivals "$copy SRAM"]} {
+    lappend partition_failures "$copy unclocked"
+    continue
+  }
+  dict set pin_arrivals $copy $at
+  set values {}
+  foreach group [list $copy "$copy SRAM"] {
+    lappend values {*}[lmap item [dict get $arrivals $group] {lindex $item 0}]
+  }
+  lappend partition_flop_times {*}[lmap item [dict get $arrivals $copy] {lindex $item 0}]
+  set tree [expr {[tcl::mathfunc::max {*}$values] - $at}]
+  set copy_skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts [format "%-16s clock pin at %.1f ps, its tree %.1f ps, skew %.1f ps" $copy $at $tree $copy_skew]
+  if {$tree > $partition_budget} {
+    lappend partition_failures [format "%s tree %.1f ps" $copy $tree]
+  }
+  if {$copy_skew > $partition_skew_budget} {
+    lappend partition_failures [format "%s skew %.1f ps" $copy $copy_skew]
+  }
+}
+set pin_times [dict values $pin_arrivals]
+set top_tree [tcl::mathfunc::max {*}$pin_times]
+set slot_spread [expr {$top_tree - [tcl::mathfunc::min {*}$pin_times]}]
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_flop_times] / [llength $partition_flop_times]}]
+set spine_offsets {}
+foreach group {spine "spine SRAM"} {
+  if {![dict exists $arrivals $group]} {
+    error "no clock pin arrival in $group"
+  }
+  set values [lmap item [dict get $arrivals $group] {lindex $item 0}]
+  lappend spine_offsets $group [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $partition_mean}]
+}
+puts [format "top tree %.1f ps to the latest partition pin, spread %.1f ps, budgets %s and %s ps" \
+  $top_tree $slot_spread $top_budget $slot_spread_budget]
+puts [format "partition trees and skews, budgets %s and %s ps" $partition_budget $partition_skew_budget]
+foreach {group offset} $spine_offsets {
+  puts [format "%s mean %+.1f ps from the partitions' register mean of %.1f ps, budget %s ps" \
+    $group $offset $partition_mean $spine_match_budget]
 }
 set all [lsort -real -index 0 $all]
 lassign [lindex $all 0] earliest earliest_pin
@@ -90,9 +139,21 @@ if {!$::clock_tree_built} {
   if {$skew > $skew_limit} {
     lappend failures [format "skew %.1f ps" $skew]
   }
+  if {$top_tree > $top_budget} {
+    lappend failures [format "top tree %.1f ps" $top_tree]
+  }
+  if {$slot_spread > $slot_spread_budget} {
+    lappend failures [format "partition pins %.1f ps apart" $slot_spread]
+  }
+  lappend failures {*}$partition_failures
+  foreach {group offset} $spine_offsets {
+    if {abs($offset) > $spine_match_budget} {
+      lappend failures [format "%s %+.1f ps from the partitions" $group $offset]
+    }
+  }
 }
 if {[llength $failures] > 0} {
   puts "CLOCK FAIL: [join $failures {, }]"
   exit 1
 }
-puts "CLOCK PASS: insertion and skew within the limits"
+puts "CLOCK PASS: insertion and skew within the limits, trees within the budgets"

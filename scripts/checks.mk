@@ -1,6 +1,6 @@
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-VT_LIST ?= R L
+VT_LIST ?= R L SL
 
 # LIMITS
 # Targets of the specification that the sign-off command does not measure.
@@ -8,6 +8,14 @@ SLVT_LIMIT := 32          # percent of the cells of one level
 CHANNEL_LIMIT := 12       # um, plain channel between partitions
 INSERTION_LIMIT := 595    # ps at SS with the late derate, to any flop or SRAM
 SKEW_LIMIT := 100         # ps across the hierarchy
+
+# CLOCK BUDGETS
+# The plan's split of the insertion limit, at SS with the late derate.
+TOP_TREE_BUDGET := 330         # ps, top clock pin to every partition clock pin
+SLOT_SPREAD_BUDGET := 20       # ps between the eight partition clock pins
+PARTITION_TREE_BUDGET := 190   # ps, partition clock pin to its flops and SRAMs
+PARTITION_SKEW_BUDGET := 45    # ps inside one partition
+SPINE_MATCH_BUDGET := 25       # ps, spine registers and SRAMs against the partitions' register mean
 
 # INPUTS
 # Scan, threshold voltage and channel checks read the netlists with stitched chains. Clock and flat timing
@@ -152,6 +160,9 @@ timing_env = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" TIMING_MACROS="$(
 # $(call clock_check,TOP_NETLIST,FOLDER,OTHER_INPUTS)
 clock_check = mkdir -p $(2) && { \
   $(call timing_env,$(1),$(2),$(3)) TIMING_CORNER=slow INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+    TOP_TREE_BUDGET=$(TOP_TREE_BUDGET) SLOT_SPREAD_BUDGET=$(SLOT_SPREAD_BUDGET) \
+    PARTITION_TREE_BUDGET=$(PARTITION_TREE_BUDGET) PARTITION_SKEW_BUDGET=$(PARTITION_SKEW_BUDGET) \
+    SPINE_MATCH_BUDGET=$(SPINE_MATCH_BUDGET) \
     $(call check_timer,scripts/check_clock.tcl,$(2)/clock.log); status=$$?; \
   grep -E '^(clock port|timer: |(clock )?nets without parasitics|[^ ]+\.def: )' $(2)/clock.log; \
   sed -n '/^no clock tree/p; /^group /,/^skew /p' $(2)/clock.log; grep -E -A5 '^Error' $(2)/clock.log; \
@@ -244,6 +255,16 @@ $(CHECK_CASES)/partition_clock_cut.spef: $(call TIMING_SPEF,twill_rdu) tests/cas
 	awk -v instance=$$1 -v pin=$$2 '/^\*[0-9]+ / && $$2 == instance {node = $$1 ":" pin " "} \
 	  node != "" && index($$0, node) {next} {print}' $< > $@
 
+# The wire from the top's last clock buffer to two partition clock pins, with its resistance multiplied.
+$(CHECK_CASES)/partition_clock_slow.spef: $(call TIMING_SPEF,twill_rdu) tests/cases/partition_clock_slow.json
+	@mkdir -p $(@D)
+	@set -- $$(python3 -c 'import json, sys; case = json.load(open(sys.argv[1])); print(case["net"], case["resistance_factor"])' \
+	  tests/cases/partition_clock_slow.json) && \
+	awk -v net=$$1 -v factor=$$2 '/^\*NAME_MAP/ {names = 1} names && $$2 == net {key = $$1} /^\*PORTS/ {names = 0} \
+	  /^\*D_NET / {inside = ($$2 == key)} inside && /^\*RES/ {res = 1} /^\*END/ {res = 0; if (inside) done = 1} \
+	  inside && res && NF == 4 {$$4 = $$4 * factor; changed++} {print} \
+	  END {if (!changed) {print "no resistance of " net " changed" > "/dev/stderr"; exit 1}}' $< > $@
+
 # Broken copies of the parasitics and layouts, made from the timing inputs.
 # $(call strip_wires,DEF,NET,OUT): the routed wire of one net taken out
 strip_wires = awk -v net='$(2)' '/^NETS /{nets = 1} /^END NETS/{nets = 0} nets && $$1 == "-" {hit = ($$2 == net)} \
@@ -274,10 +295,11 @@ $(CHECK_CASES)/clock_unrouted/twill_rdu.def: $(call TIMING_DEF,twill_rdu)
 
 CLOCK_CUT := $(CHECK_CASES)/partition_clock_cut.v $(CHECK_CASES)/partition_clock_cut.spef
 
-check-bad-clock: $(TIMING_INPUTS) $(CLOCK_CUT) $(CHECK_CASES)/clock_unrouted/twill_rdu.def
+check-bad-clock: $(TIMING_INPUTS) $(CLOCK_CUT) $(CHECK_CASES)/clock_unrouted/twill_rdu.def $(CHECK_CASES)/partition_clock_slow.spef
 	@$(call must_fail,$(call clock_check,$(CHECK_CASES)/partition_clock_cut.v,$(CHECK_CASES)/clock,\
 	  TOP_SPEF=$(CHECK_CASES)/partition_clock_cut.spef),$(CHECK_CASES)/clock.log,CLOCK FAIL.*without an arrival)
 	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_unrouted,TOP_DEF=$(CHECK_CASES)/clock_unrouted/twill_rdu.def),$(CHECK_CASES)/clock_unrouted.log,CLOCK FAIL.*clock nets without parasitics)
+	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_slow,TOP_SPEF=$(CHECK_CASES)/partition_clock_slow.spef),$(CHECK_CASES)/clock_slow.log,CLOCK FAIL.*top tree)
 
 FLAT_CASES := spef_dropped/rdu_part.spef spef_dropped/twill_rdu.spef spef_garbage/twill_rdu.spef \
   spef_unknown_pin/rdu_part.spef def_unrouted/rdu_part.def
