@@ -583,6 +583,9 @@ the eight partition clock pins. The tree uses M6 and M7 at double width and
 spacing. The pins sit at mid-height of each spine-side edge, at one height in
 every slot. The spine registers and the queue SRAMs tap the same tree, with
 delay that matches them to the mean register arrival of the partitions.
+Both levels build and balance their trees with LVT buffers and then swap
+every buffer and clock gate of the tree for its SLVT twin of the same size.
+SLVT is used nowhere else.
 
 .. list-table:: Clock budgets, at SS with the 5% late derate
    :header-rows: 1

@@ -186,6 +186,24 @@ path met.
      - 0 (6 gcell edges over the adjusted capacity)
      - 0
      - 10,813
+   * - part-slvt
+     - rdu_part
+     - GDS and views, whole sign-off run
+     - +45.1 (sign-off +51.8)
+     - 0
+     - +7.6 (sign-off +7.2)
+     - 0 (3 gcell edges over the adjusted capacity)
+     - 0
+     - 10,880
+   * - top-slvt
+     - twill_rdu
+     - GDS and views, whole sign-off run
+     - +83.5 (sign-off +76.6)
+     - 0
+     - +12.0 (sign-off +12.1)
+     - none reported
+     - 0
+     - 159,324
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -222,6 +240,9 @@ with their full outline). The records:
 - ``top_channel_grid.rst``: the SRAM grid's vias at the SRAM pin edge, M8
   across the channels and bands, and the SRAM power in the static drop
   (part-pinedge, top-channel).
+- ``clock_tree_vt.rst``: SLVT twins of the clock tree cells, which bring
+  both trees inside the plan's budgets, and the plan's budgets in the flat
+  clock check (part-slvt, top-slvt).
 
 Stage times
 -----------
@@ -290,8 +311,7 @@ commit 5043600, with an empty home folder, ``.ci/run`` took 25 min 47 s and
 passed, on a machine that also ran the top's whole sign-off run (17 min 42 s
 at commit 57c55fb on a quiet machine), most of it in the mutant runs.
 
-The layout of both levels, from the power grid on, took 3 min 12 s
-(partition) and 4 min 31 s (top) on 8 and 6 threads at commit 520f62c. The
-whole sign-off runs at commit 5043600 took 17 minutes (partition,
-``-j 14``) and 48 minutes (top, ``-j 14``, run after the partition's),
-most of the top's in DRC.
+The layout of both levels, from synthesis on, took 2 min 12 s (partition)
+and 3 min 51 s (top) on 8 threads at commit cf70dfc. The whole sign-off runs
+at commit a6a8f7a took 18 minutes (partition, ``-j 12``) and 43 minutes
+(top, ``-j 14``, run after the partition's), most of the top's in DRC.

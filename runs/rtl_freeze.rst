@@ -6,8 +6,8 @@ The RTL is frozen at commit e39890c. The files under ``rtl/`` and
 they have not changed since commit 239dc71. Later RTL changes need a reason
 from a report, a review or a failing test, which the commit message names.
 
-The layouts of the recorded whole sign-off runs (part-pinedge for the
-partition, top-channel for the top) were built from this RTL. The bench has
+The layouts of the recorded whole sign-off runs (part-slvt for the
+partition, top-slvt for the top) were built from this RTL. The bench has
 changed since the freeze, and only the bench:
 
 - at commit 5b96aee, the design's assertions are held off until the reset
@@ -25,8 +25,9 @@ changed since the freeze, and only the bench:
 Evidence
 --------
 
-Figures of the whole sign-off runs at commit 5043600 (``runs/signoff.csv``
-and the records named in ``runs/README.rst``).
+Figures of the whole sign-off runs at commit a6a8f7a (``runs/signoff.csv``
+and the records named in ``runs/README.rst``). The runs at commit 5043600
+gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -229,3 +229,12 @@ Setup is +32.1 ps at SS (``egr_ready`` into the egress port register), hold
 +9.1 ps at FF (``scan_in[65]`` into ``u_part3``), power 255.0 mW, lines and
 branches 100% and 99.7%, and the benches catch 29 of 30 drawn mutants and
 17 of 20 in control logic.
+
+Whole run at commit a6a8f7a
+---------------------------
+
+Layout run top-slvt, with SLVT clock tree cells, run after the partition's
+whole run had ended (43 minutes at ``-j 14``). The verdict is unchanged,
+with ir the only open item (2.72% on VDD, 2.85% on VSS). Setup is +76.6 ps
+at SS and hold +12.1 ps at FF. The run record "SLVT clock cells" has the
+report lines.
