@@ -318,8 +318,9 @@ check-bad-flat: $(TIMING_INPUTS) $(CLOCK_CUT) $(addprefix $(CHECK_CASES)/,$(FLAT
 	@$(call must_fail,$(call flat_timing,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/def_unrouted,func,slow,\
 	  PART_DEF=$(CHECK_CASES)/def_unrouted/rdu_part.def),$(CHECK_CASES)/def_unrouted.log,rdu_part.def: 1 of [0-9]+ signal nets)
 
-# Every point moved off its strap, across the straps and into the gap between the two nets.
-BAD_POINT_SHIFT := 5.0    # um
+# Every point moved off its strap into the gap beside it. The M9 straps of one net are 2 um wide on a 6 um
+# pitch, so a shift of 5 um puts a point on the edge of the next strap.
+BAD_POINT_SHIFT := 3.0    # um
 
 check-bad-bump-points: $(BUMP_DB) scripts/bump_points.tcl
 	@mkdir -p $(CHECK_CASES)
