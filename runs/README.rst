@@ -307,9 +307,8 @@ and top-route.
 took 35 s, and ``make equivalence`` 26 s. ``make ci`` adds the early sign-off
 runs (the top's on its synthesized netlist, 84 s) and ``signoff run --only
 lock,design,bench,mutants,coverage`` of both levels. In a clean clone of
-commit 5043600, with an empty home folder, ``.ci/run`` took 25 min 47 s and
-passed, on a machine that also ran the top's whole sign-off run (17 min 42 s
-at commit 57c55fb on a quiet machine), most of it in the mutant runs.
+commit 38a9d7a, with an empty home folder, ``.ci/run`` took 18 min 14 s and
+passed on an otherwise idle machine, most of it in the mutant runs.
 
 The layout of both levels, from synthesis on, took 2 min 12 s (partition)
 and 3 min 51 s (top) on 8 threads at commit cf70dfc. The whole sign-off runs
