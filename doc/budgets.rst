@@ -233,6 +233,11 @@ These figures are estimates from single stages timed on the kit's Liberty and
 the platform's wire resistance and capacitance. They are not measured on a
 built tree.
 
+The built trees use SLVT cells. Measured flat at SS with the late derate
+(runs part-slvt and top-slvt), the top reaches the partition pins at 305.2
+to 312.2 ps, and each partition reaches its latest flop or SRAM 172.5 ps
+after its pin at most.
+
 IR drop
 -------
 
