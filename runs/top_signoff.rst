@@ -238,3 +238,9 @@ whole run had ended (43 minutes at ``-j 14``). The verdict is unchanged,
 with ir the only open item (2.72% on VDD, 2.85% on VSS). Setup is +76.6 ps
 at SS and hold +12.1 ps at FF. The run record "SLVT clock cells" has the
 report lines.
+
+DRC on a second draw of windows (``--only drc --seed 7``, 47 minutes at
+``-j 9`` beside the partition's) passed as well::
+
+  PASS  drc          3 of 3 items passed, 2820 s
+        note: the deck ran on 392 of the die's 1960 windows; --seed draws others
