@@ -310,6 +310,13 @@ lock,design,bench,mutants,coverage`` of both levels. In a clean clone of
 commit 38a9d7a, with an empty home folder, ``.ci/run`` took 18 min 14 s and
 passed on an otherwise idle machine, most of it in the mutant runs.
 
+``make signoff`` in a clean clone of commit 02f9afc, with a build folder of
+its own, took 90 min 54 s and exited 0: SIGNOFF PASS for ``rdu_part``,
+SIGNOFF OPEN for ``twill_rdu`` with ir the only open item, and every own
+check passed. Its synthesized and final netlists, DEFs and SPEFs of both
+levels are byte for byte those of runs part-slvt and top-slvt, and the
+sign-off figures equal theirs.
+
 The layout of both levels, from synthesis on, took 2 min 12 s (partition)
 and 3 min 51 s (top) on 8 threads at commit cf70dfc. The whole sign-off runs
 at commit a6a8f7a took 18 minutes (partition, ``-j 12``) and 43 minutes
