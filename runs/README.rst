@@ -315,7 +315,7 @@ its own, took 90 min 54 s and exited 0: SIGNOFF PASS for ``rdu_part``,
 SIGNOFF OPEN for ``twill_rdu`` with ir the only open item, and every own
 check passed. Its synthesized and final netlists, DEFs and SPEFs of both
 levels are byte for byte those of runs part-slvt and top-slvt, and the
-sign-off figures equal theirs.
+sign-off figures equal theirs, apart from the bench's wall time.
 
 The layout of both levels, from synthesis on, took 2 min 12 s (partition)
 and 3 min 51 s (top) on 8 threads at commit cf70dfc. The whole sign-off runs
