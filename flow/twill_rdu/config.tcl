@@ -70,6 +70,7 @@ set m9_strap_width 2.000
 set m9_strap_pitch 6.000
 set supply_pin_layer M9
 set channel_grid_halo 0.500   ;# um, partition grid halo above and below
+set edge_grid_halo 0.500      ;# um, partition grid halo toward the side edge
 
 # ROUTING
 # scan_en reaches every spine flop, and held by case analysis its net would get no repair on routed wires.

@@ -48,8 +48,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the partition's lower edge, whose core starts one row up. The halo above and below the partitions is
 # narrow, so that the core grid's M8 crosses the die in the channels and bands and joins the M9 straps over
 # the partitions to those of the spine and the edge strips.
+# The halo counts in the partition's own frame, in which the side edge of the die is on the left. There it
+# is narrow too, so that the core grid's M6 in the edge strip reaches the VDD strap of M9 beside the
+# partition, whose other edge-strip strap is of VSS in both columns.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {rdu_part} \
-  -halo [list $macro_halo $channel_grid_halo $macro_halo $channel_grid_halo]
+  -halo [list $edge_grid_halo $channel_grid_halo $macro_halo $channel_grid_halo]
 add_pdn_stripe -grid partition -layer M8 -width $m8_strap_width \
   -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -pitch $m8_strap_pitch \
   -offset [expr {$row_height + $m8_strap_offset}]
