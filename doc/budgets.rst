@@ -234,9 +234,9 @@ the platform's wire resistance and capacitance. They are not measured on a
 built tree.
 
 The built trees use SLVT cells. Measured flat at SS with the late derate
-(runs part-slvt and top-slvt), the top reaches the partition pins at 305.2
-to 312.2 ps, and each partition reaches its latest flop or SRAM 172.5 ps
-after its pin at most.
+(runs part-slvt and top-strip-feed), the top reaches the partition pins at
+302.2 to 305.9 ps, and each partition reaches its latest flop or SRAM
+172.5 ps after its pin at most.
 
 IR drop
 -------

@@ -13,10 +13,10 @@ Clock and reset
   clock pin is at the southwest corner of the block, beside channel 0.
 - Port budgets count from the mean clock arrival at the block's registers, as
   the block is signed off. The chip tree must clock the block's neighbours at
-  that arrival. In the routed block (run top-slvt, flat clock check at SS
-  with the late derate) the spine's registers have a mean arrival of
-  466.8 ps after the clock pin and the partitions' registers
-  465.5 to 472.9 ps. The latest pin is reached at 484.8 ps. The Liberty
+  that arrival. In the routed block (run top-strip-feed, flat clock check
+  at SS with the late derate) the spine's registers have a mean arrival of
+  473.5 ps after the clock pin and the partitions' registers
+  462.6 to 466.2 ps. The latest pin is reached at 490.3 ps. The Liberty
   views of the block carry these latencies in their arcs.
 - ``rst_n`` is asynchronous at the pin and must be held low for at least 8
   cycles of a running clock. It is synchronized once inside the block.

@@ -653,7 +653,10 @@ The top has an M8 and M9 mesh, with via stacks through M7 onto the M6 straps
 of every partition. The M7 stack positions are set from the slot edges and
 mirrored about the spine axis, so that every slot, mirrored or not, receives
 the same stack pattern. We assume that the chip feeds the M9 straps at bump
-sites on a 100 um pitch.
+sites on a 100 um pitch. Each edge strip lies under one VSS strap of M9 in
+both columns, so its VDD comes from the M9 strap over the partition's outer
+edge, through M6 straps that cross the strip. The partition grid's halo is
+narrow on that side for this reason.
 
 The drops of the two levels add, so the specification's 3% static drop is
 split in two:

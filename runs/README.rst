@@ -204,6 +204,15 @@ path met.
      - none reported
      - 0
      - 159,324
+   * - top-strip-feed
+     - twill_rdu
+     - GDS and views, whole sign-off run
+     - +85.5 (sign-off +87.1)
+     - 0
+     - +6.7 (sign-off +4.1)
+     - none reported
+     - 0
+     - 159,346
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -243,6 +252,9 @@ with their full outline). The records:
 - ``clock_tree_vt.rst``: SLVT twins of the clock tree cells, which bring
   both trees inside the plan's budgets, and the plan's budgets in the flat
   clock check (part-slvt, top-slvt).
+- ``top_strip_supply.rst``: the edge strips' VDD reaches its M9 strap, and
+  the top's drop at the requirements' SRAM power in a solver study
+  (top-strip-feed).
 
 Stage times
 -----------

@@ -19,16 +19,16 @@ twill_rdu,bench_burst_dispatch_interval_cycles,1
 twill_rdu,bench_egress_cycles_per_codeword,256
 twill_rdu,bench_idle_dispatch_latency_cycles,8
 twill_rdu,bench_report_queue_drain_cycles_per_report,2
-twill_rdu,cell_area_um2,4130.27
+twill_rdu,cell_area_um2,4152.54
 twill_rdu,core_area_um2,195078
 twill_rdu,die_area_um2,195586
 twill_rdu,excepted_endpoints,4
 twill_rdu,exceptions,4
-twill_rdu,hold_slack_ns,0.012137
+twill_rdu,hold_slack_ns,0.004077
 twill_rdu,max_delays_ns,1.111
 twill_rdu,period_ns,1.111
-twill_rdu,power_mw,258.361
-twill_rdu,setup_slack_ns,0.076556
+twill_rdu,power_mw,258.476
+twill_rdu,setup_slack_ns,0.087107
 twill_rdu,synth_cells,12785
 twill_rdu,timed_endpoints,27336
-twill_rdu,wire_length_um,386624
+twill_rdu,wire_length_um,387503
