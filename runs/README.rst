@@ -329,6 +329,11 @@ check passed. Its synthesized and final netlists, DEFs and SPEFs of both
 levels are byte for byte those of runs part-slvt and top-slvt, and the
 sign-off figures equal theirs, apart from the bench's wall time.
 
+In a clean clone of commit 8134312, ``make gds-rdu_part final-views-rdu_part
+gds-twill_rdu final-views-twill_rdu`` took 5 min 48 s, and both levels'
+synthesized and final netlists, DEFs, SPEFs, GDS, LEFs and Liberty views
+are byte for byte those of runs part-slvt and top-strip-feed.
+
 The layout of both levels, from synthesis on, took 2 min 12 s (partition)
 and 3 min 51 s (top) on 8 threads at commit cf70dfc. The whole sign-off runs
 at commit a6a8f7a took 18 minutes (partition, ``-j 12``) and 43 minutes

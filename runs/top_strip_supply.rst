@@ -76,6 +76,12 @@ item::
   fail drop/VSS: 2.8531 % (at most 1.5), 20 mV at u_part5 (306.828, 185.55)
   SIGNOFF OPEN twill_rdu (not signed off): 28 passed; open: ir
 
+DRC on a second draw of windows (``--only drc --seed 7``, 43 minutes at
+``-j 8``) passed as well::
+
+  PASS  drc          3 of 3 items passed, 2591 s
+        note: the deck ran on 392 of the die's 1960 windows; --seed draws others
+
 The new grid moved placement and the tree. The project's own checks on the
 routed layout all pass. Flat timing is unchanged (setup +45.1 ps at SS,
 hold +7.5 ps at FF). The clock check reads the partition pins at 302.2 to
