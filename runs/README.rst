@@ -319,7 +319,7 @@ and top-route.
 took 35 s, and ``make equivalence`` 26 s. ``make ci`` adds the early sign-off
 runs (the top's on its synthesized netlist, 84 s) and ``signoff run --only
 lock,design,bench,mutants,coverage`` of both levels. In a clean clone of
-commit 38a9d7a, with an empty home folder, ``.ci/run`` took 18 min 14 s and
+commit 5f7fb02, with an empty home folder, ``.ci/run`` took 19 min 22 s and
 passed on an otherwise idle machine, most of it in the mutant runs.
 
 ``make signoff`` in a clean clone of commit 02f9afc, with a build folder of
