@@ -29,3 +29,14 @@ macro_mw.fakeregfile_128x64 = 0.6
 [[goal]]
 figure = "bench_burst_dispatch_interval_cycles"
 max = 1.0
+
+# Outline at the 53% starting utilization, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 19200
+
+# Logic power budget at TT on the sustained workload. The top counts each partition at this budget plus its six SRAMs at the specification's figures.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.0

@@ -41,6 +41,8 @@ output_ns = [0.0, 0.445]
 
 [power]
 macro_mw.fakeram_256x64 = 0.8
+# Each partition at its power budget: 7.2 mW for its six SRAMs at the specification's figures and 7.0 mW of logic.
+macro_mw.rdu_part = 14.2
 
 [[goal]]
 figure = "bench_egress_cycles_per_codeword"
@@ -49,3 +51,8 @@ max = 258
 [[goal]]
 figure = "bench_idle_dispatch_latency_cycles"
 max = 14
+
+# Block outline, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 195600
