@@ -1,68 +1,747 @@
-Integration notes
-=================
+Twill-RDU integration notes
+===========================
 
-Twill-RDU is delivered as one top level, ``twill_rdu``, that contains eight
-placements of the hardened partition ``rdu_part``. Ports, packets and the
-behaviour at the ports are given in the Twill-RDU interface. This note lists
-what the chip needs to know to place and time the block.
+Twill-RDU reaches the chip as one hard block, ``twill_rdu``. It contains
+eight placements of the hardened partition ``rdu_part`` in two columns about
+a spine of top-level logic, and it runs on one clock and one supply pair.
+The ports, packets and the behaviour at the ports are specified in the
+Twill-RDU interface, and the port and clock budgets are derived in Timing
+budgets. These notes give what the chip needs to place, feed, clock, test
+and time the block.
 
-Clock and reset
----------------
+The figures come from the two layouts below, from its sign-off run
+or from the project's own checks, which ran on the two layouts together.
+Each table names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF
+0.77 V and 0 C.
 
-- One clock, ``clk``, 900 MHz in function and 100 MHz in scan shift. The
-  clock pin is at the southwest corner of the block, beside channel 0.
-- Port budgets count from the mean clock arrival at the block's registers, as
-  the block is signed off. The chip tree must clock the block's neighbours at
-  that arrival. In the routed block (run top-strip-feed, flat clock check
-  at SS with the late derate) the spine's registers have a mean arrival of
-  473.5 ps after the clock pin and the partitions' registers
-  462.6 to 466.2 ps. The latest pin is reached at 490.3 ps. The Liberty
-  views of the block carry these latencies in their arcs.
-- ``rst_n`` is asynchronous at the pin and must be held low for at least 8
-  cycles of a running clock. It is synchronized once inside the block.
-
-Port budgets
-------------
-
-.. list-table::
+.. list-table:: Runs behind the figures
    :header-rows: 1
 
-   * - ports
-     - input delay (ps)
-     - output delay (ps)
-   * - ``rpt_*``, ``egr_*``, scan ports
-     - 0 to 500
-     - 0 to 500
-   * - ``chN_*``
-     - 0 to 445
-     - 0 to 445
+   * - run
+     - level
+     - layout built at
+     - whole sign-off run at
+     - verdict
+   * - part-slvt
+     - ``rdu_part``
+     - commit cf70dfc
+     - commit a6a8f7a
+     - SIGNOFF PASS
+   * - top-strip-feed
+     - ``twill_rdu``
+     - commit 4154123
+     - commit 4154123
+     - SIGNOFF OPEN, static drop only
 
-Each port is registered inside the block. The budgets of the partition ports
-inside the block are derived in the budget note.
+Placement
+---------
 
-Floorplan and power
--------------------
+.. list-table:: Outline and layers (run top-strip-feed)
+   :header-rows: 1
 
-- The block is 399.168 x 489.984 um. Channels 0 to 7 are on the west edge
-  and 8 to 15 on the east edge, in order from the south. ``rpt_*`` is on the
-  north edge and ``egr_*`` on the south edge.
-- The block routes signals up to M7. M8 and M9 carry its power mesh of 2 um
-  straps: on M9 a strap of each net every 6 um, VDD and VSS alternating and
-  symmetric about the spine axis, and on M8 a strap in every gap between two
-  M6 pairs. The M9 straps are the block's supply pins.
-- The chip is expected to feed the M9 straps at bump sites on a 100 um pitch
-  for each net, VDD and VSS columns alternating 50 um apart, as
-  ``scripts/bump_points.tcl`` places them for the block's own drop analysis.
-- The static drop is shared out 1.5% to the partitions and 1.5% to the top.
-  The top's share is not met yet (``signoff/pending``).
+   * - item
+     - value
+   * - outline, origin at the lower left corner
+     - 399.168 x 489.984 um
+   * - signal routing
+     - up to M7
+   * - power mesh and supply pins
+     - M8 and M9, pins on M9
+   * - obstruction in the LEF
+     - M1 to M9 over the whole outline
+
+- The block is placed in R0 only. Its LEF declares no symmetry, and nothing
+  in these notes was timed or checked in another orientation. Mirrored about
+  its vertical axis, the block would put channels 0 to 7 on the east edge and
+  the clock pin at the southeast corner.
+- The origin must lie on a multiple of 0.192 um in x and y. That step is the
+  common multiple of the M4 and M5 pitch (0.048 um) and the M6 and M7 pitch
+  (0.064 um), and the outline is a whole number of steps. With the tracks
+  of the chip laid out from the chip origin by the platform's track file, as
+  those of the block are, the pins then sit on the chip's tracks.
+- The chip routes nothing over the block. Each pin is reached from outside
+  the outline on the layer of the pin, straight across the edge.
+- Inside the block, parts 0 to 3 stand in the west column from the south and
+  parts 4 to 7 in the east column, mirrored about the vertical axis. The GDS
+  contains the partitions merged in their slots.
+
+Pins
+----
+
+Every signal port meets a buffer inside the block. The channel ports stand
+on the side edges straight in front of the pins of their partition, and each
+channel takes part of the height of its partition row. Reports and
+configuration enter on the north edge and maps leave on the south edge, both
+within the width of the spine. Pin shapes are in the LEF of the block, and
+the positions below are pin centres.
+
+.. list-table:: Pins by edge (DEF of run top-strip-feed)
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - position (um)
+     - pins
+   * - west
+     - ``clk``
+     - M6
+     - y 5.008
+     - 1
+   * - west
+     - ``ch0_*`` to ``ch7_*``
+     - M4 and M6
+     - see the channel table
+     - 928
+   * - east
+     - ``ch8_*`` to ``ch15_*``
+     - M4 and M6
+     - see the channel table
+     - 928
+   * - north
+     - ``rpt_*``
+     - M5 and M7
+     - x 195.852 to 206.124
+     - 159
+   * - north
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7, 40 to 71 and 104 to 135
+     - M5 and M7
+     - x 179.532 to 219.564
+     - 136
+   * - south
+     - ``egr_*``
+     - M5 and M7
+     - x 194.448 to 208.528
+     - 156
+   * - south
+     - ``rst_n``
+     - M7
+     - x 198.800
+     - 1
+   * - south
+     - ``scan_en``
+     - M5
+     - x 199.884
+     - 1
+   * - south
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 39 and 72 to 103
+     - M5 and M7
+     - x 179.532 to 219.564
+     - 136
+
+Channels 0 to 7 are on the west edge and 8 to 15 on the east edge, in order
+from the south. Channel N and channel N + 8 stand at the same height. Each
+channel has 116 pins (64 of ``cmd_data``, 32 of ``sense_data``, 16 of
+``die_ready`` and four single pins).
+
+.. list-table:: Channel pins (DEF of run top-strip-feed)
+   :header-rows: 1
+
+   * - channels, west and east
+     - partitions
+     - y from (um)
+     - y to (um)
+     - pins on M4
+     - pins on M6
+   * - 0 and 8
+     - ``u_part0``, ``u_part4``
+     - 11.024
+     - 64.912
+     - 65
+     - 51
+   * - 1 and 9
+     - ``u_part0``, ``u_part4``
+     - 79.212
+     - 118.928
+     - 69
+     - 47
+   * - 2 and 10
+     - ``u_part1``, ``u_part5``
+     - 131.024
+     - 184.912
+     - 65
+     - 51
+   * - 3 and 11
+     - ``u_part1``, ``u_part5``
+     - 199.212
+     - 238.928
+     - 69
+     - 47
+   * - 4 and 12
+     - ``u_part2``, ``u_part6``
+     - 251.024
+     - 304.912
+     - 65
+     - 51
+   * - 5 and 13
+     - ``u_part2``, ``u_part6``
+     - 319.212
+     - 358.928
+     - 69
+     - 47
+   * - 6 and 14
+     - ``u_part3``, ``u_part7``
+     - 371.024
+     - 424.912
+     - 65
+     - 51
+   * - 7 and 15
+     - ``u_part3``, ``u_part7``
+     - 439.212
+     - 478.928
+     - 69
+     - 47
+
+.. list-table:: Pin shapes (DEF of run top-strip-feed)
+   :header-rows: 1
+
+   * - layer
+     - edges
+     - shape, x by y (um)
+     - pins
+   * - M4
+     - west and east
+     - 0.084 x 0.024
+     - 1072
+   * - M6
+     - west and east
+     - 0.069 x 0.032 (``clk`` 0.070 x 0.032)
+     - 785
+   * - M5
+     - north and south
+     - 0.024 x 0.084
+     - 336
+   * - M7
+     - north and south
+     - 0.032 x 0.069
+     - 253
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps of its mesh, which run the full height of the block and are fed
+from above. The straps of the two nets alternate and stand symmetric about
+the vertical axis of the block.
+
+.. list-table:: Supply pins (LEF and DEF of run top-strip-feed)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - centres, x (um)
+     - extent, y (um)
+   * - ``VDD``
+     - M9
+     - 66
+     - 2.0
+     - 4.584 to 394.584, at a 6.0 pitch
+     - 0.261 to 489.519
+   * - ``VSS``
+     - M9
+     - 67
+     - 2.0
+     - 1.584 to 397.584, at a 6.0 pitch
+     - 0.261 to 489.519
+
+Bump sites
+~~~~~~~~~~
+
+We assume that the chip feeds the M9 straps at a regular array of bump
+sites. ``scripts/bump_points.tcl`` lays the array out for the drop analysis
+of the block, centred on the outline, and writes the feed points into the
+``[power]`` table of ``signoff/twill_rdu.toml``. The real bump map of the
+chip will differ, and the drop must then be analysed again.
+
+.. list-table:: Assumed bump sites (bump points of run top-strip-feed)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pitch between bumps of one net
+     - 100 um
+   * - pad
+     - 16 um square
+   * - columns
+     - 8, 50 um apart, nets alternating from ``VDD`` in the west
+   * - ``VDD`` columns, x (um)
+     - 24.584, 124.584, 224.584, 324.584
+   * - ``VSS`` columns, x (um)
+     - 74.584, 174.584, 274.584, 374.584
+   * - rows, y (um)
+     - 44.992, 144.992, 244.992, 344.992, 444.992
+   * - bumps per net
+     - 20
+   * - feed points, every 2 um along each strap of the net under a pad
+     - 540 on ``VDD``, 495 on ``VSS``
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+Power is taken at TT on the sustained workload of the testbench. Each
+partition is budgeted as its six SRAMs at the specification's figures plus
+a logic budget. The sign-off command adds the specification's SRAM figures
+to the Liberty power of the kit's SRAM models. Its totals therefore count
+the SRAMs twice.
+
+.. list-table:: Power and current at TT
+   :header-rows: 1
+
+   * - item
+     - power (mW)
+     - current (mA)
+     - source
+   * - partition SRAMs, six at the specification's figures
+     - 7.2
+     - 10.3
+     - specification
+   * - partition logic, budget
+     - 7.0
+     - 10.0
+     - partition limits
+   * - partition, budget
+     - 14.2
+     - 20.3
+     - sum of the two rows above
+   * - partition logic, measured
+     - 5.74
+     - 8.2
+     - run part-slvt, sign-off
+   * - partition as the sign-off command counts it
+     - 30.67
+     - 43.8
+     - run part-slvt, sign-off
+   * - spine logic, port buffers and edge strips, measured
+     - 6.40
+     - 9.1
+     - run top-strip-feed, sign-off
+   * - spine SRAMs, two at the specification's figures
+     - 1.6
+     - 2.3
+     - specification
+   * - block, partitions at their budget
+     - 121.6
+     - 173.7
+     - 8 partition budgets, spine logic and spine SRAMs
+   * - block as the sign-off command counts it
+     - 258.5
+     - 369.3
+     - run top-strip-feed, sign-off
+
+Static drop
+~~~~~~~~~~~
+
+The drops of the two levels add, so the specification's limit per rail is
+shared equally between them. The partition is fed at the via stacks of the
+top on its M6 straps, and the top at the bump sites, both taken as ideal
+sources.
+
+.. list-table:: Worst static drop at TT
+   :header-rows: 1
+
+   * - level
+     - power counted
+     - share
+     - ``VDD``
+     - ``VSS``
+     - source
+   * - partition
+     - as the sign-off command counts it
+     - 1.5%
+     - 1.14% (7.96 mV)
+     - 1.22% (8.57 mV)
+     - run part-slvt, sign-off
+   * - top
+     - each partition at the power of its sign-off run
+     - 1.5%
+     - 2.72% (19.0 mV, ``u_part3``)
+     - 2.85% (20.0 mV, ``u_part5``)
+     - run top-strip-feed, sign-off
+   * - sum of the two levels
+     -
+     - 3%
+     - 3.86%
+     - 4.08%
+     - the two rows above
+   * - top, solver study, no sign-off figure
+     - SRAMs at the specification's figures, partition logic as measured
+     - 1.5%
+     - 1.45% (10.2 mV, north end of the spine)
+     - 1.20% (8.4 mV, ``u_part5``)
+     - layout top-strip-feed, run record Edge strip supply
+   * - partition and the solver study
+     -
+     - 3%
+     - 2.59%
+     - 2.42%
+     - the partition row and the study row
+
+As the sign-off command counts the power, the block misses the
+specification's limit on both rails, and the top misses its share. The last
+whole run of the top predates the limit that counts each partition at its
+budget, and sign-off has not measured the drop of the top at that power. The
+drop of the partition at its budget has not been measured either, and its
+row above still counts the SRAMs at the figure of the command. In the layout
+of the top the east edge strip has fewer ``VDD`` M6 straps than the west
+(run record Edge strip supply).
+
+Clock
+-----
+
+``clk`` enters at the southwest corner (see the pin table) and reaches the
+registers and SRAMs of both levels through one tree. A trunk runs along the
+south band and up the spine to the block centre, and a balanced tree goes
+from there to the eight partition clock pins. The spine registers tap the
+same tree through delay that matches them to the partitions. There is no
+other clock, and the same pin carries the test clock in scan shift.
+
+Port budgets at each level count from the mean register arrival at that
+level, midway between early and late, as sign-off times it. At the top the
+partitions and SRAMs are macros and stay out of the mean, which is then that
+of the spine registers. This mean is the balancing point. The chip must clock the
+registers that face the ports of the block at the arrival of ``clk`` at the
+block pin plus the balancing point, at every corner. The timing views carry
+these latencies in their port arcs, and their clock tree path arcs give the
+tree builder of the chip the insertion to balance against.
+
+.. list-table:: Clock seen at the pin
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - source
+   * - balancing point, mean arrival at the registers of the top
+     - 450.7 ps
+     - 316.4 ps
+     -
+     - run top-strip-feed, sign-off
+   * - worst top port register about that mean
+     - 17.1 ps
+     - 17.8 ps
+     - 55.55 ps
+     - run top-strip-feed, sign-off
+   * - mean arrival at a partition's registers, from its clock pin
+     - 175.5 ps
+     - 117.3 ps
+     -
+     - run part-slvt, sign-off
+   * - worst partition port register about that mean
+     - 14.1 ps
+     - 12.6 ps
+     - 55.55 ps
+     - run part-slvt, sign-off
+   * - clock tree path of the timing views, shortest and longest, at 0 ps
+       transition on ``clk``
+     - 396.1 and 456.0 ps
+     - 284.0 and 335.4 ps
+     -
+     - views of run top-strip-feed
+   * - insertion to the latest flop or SRAM, flat, late derate
+     - 490.3 ps
+     - not measured
+     - 595 ps
+     - clock check on runs part-slvt and top-strip-feed
+   * - earliest flop or SRAM, flat, late derate
+     - 445.5 ps
+     - not measured
+     -
+     - clock check on runs part-slvt and top-strip-feed
+   * - skew across both levels, flat
+     - 44.9 ps
+     - not measured
+     - 100 ps
+     - clock check on runs part-slvt and top-strip-feed
+   * - ``clk`` pin capacitance
+     - 2.90 fF
+     - 3.40 fF
+     -
+     - views of run top-strip-feed
+
+The flat clock check times the two levels together at SS only. Insertion and
+skew across both levels at FF were not measured.
 
 Scan
 ----
 
-There are 136 chains, each with its ports at one end of the spine: chains 0
-to 7 are the top's own and chain 8 + 16p + c is chain c of part p. In shift
-mode ``scan_en`` is held high. Chains invert at each flop (the scan flops
-have only an inverted output).
+Scan flops are SDFH, whose only output is QN, and each flop inverts. Some
+partition chains also pass inverters between flops. The polarity of a chain
+therefore follows from the netlist, and the scan check lists the inversions
+of each chain. There are no lockup latches, because no chain crosses a
+level. The clock gates take ``scan_en`` as their test enable and pass the
+clock to all flops in shift.
+
+.. list-table:: Scan (scan check on runs part-slvt and top-strip-feed)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 136, 8 of the spine and 16 in each partition
+   * - numbering
+     - 0 to 7 for the spine, 8 + 16p + c for chain c of part p
+   * - ports
+     - ``scan_in[N]`` and ``scan_out[N]`` at the spine ends, by edge as the pin
+       table gives them
+   * - spine chains
+     - 651 to 652 flops
+   * - partition chains
+     - 399 to 400 flops
+   * - scan flops in all
+     - 56,358
+   * - shift clock
+     - ``clk`` at 10 ns (100 MHz), with ``scan_en`` held high
+   * - shift simulation of all chains
+     - passed, 96 bits compared after each chain had filled
+   * - ``scan_en`` in function
+     - held low
+   * - ``scan_en`` in shift, timed as an input at the shift clock
+     - not yet measured
+   * - memories
+     - not covered by scan, no BIST
+
+Reset
+-----
+
+The Twill-RDU interface, section Reset, specifies the behaviour, and this
+section gives what the chip sees of it.
+
+``rst_n`` is active low and asynchronous at the pin. It is synchronized once
+in the spine by ``rdu_reset_sync``, two plain flops outside the scan chains,
+and reaches the stations and partitions through the reset pipeline of the
+spine. Every level uses the result as a synchronous reset. The kit's scan
+flops have no asynchronous reset, so assertion also passes the synchronizer,
+and the block enters reset only on edges of a running clock.
+
+``rst_n`` must be held low for at least 8 cycles of ``clk``. ``rpt_ready``,
+``rpt_reject_valid``, ``chN_cmd_valid`` and ``egr_valid`` are low from the
+fifth rising edge after ``rst_n`` falls, counting the first edge that
+samples it low as the first. Before the first reset they are unknown.
+
+.. list-table:: Ports during and after reset
+   :header-rows: 1
+
+   * - port
+     - during reset
+     - after reset
+   * - ``rpt_ready``
+     - low
+     - low until every partition has finished its 256-cycle shift-history
+       sweep
+   * - ``rpt_valid``, ``rpt_data``
+     - no transfer, since ``rpt_ready`` is low
+     - accepted once ``rpt_ready`` is high
+   * - ``rpt_reject_valid``
+     - low
+     - rejects only packets accepted after the reset
+   * - ``chN_cmd_valid``
+     - low
+     - no command on channel N until the block has seen ``chN_sense_idle``
+       high after the reset
+   * - ``chN_sense_valid``, ``chN_sense_data``
+     - beats dropped
+     - beats dropped until the block has seen ``chN_sense_idle`` high after
+       the reset
+   * - ``chN_sense_idle``
+     - not used
+     - must rise once every soft command that the sequencer accepted before
+       the reset has delivered its data
+   * - ``chN_die_ready``, ``chN_cmd_ready``
+     - no effect
+     - as in function
+   * - ``egr_valid``
+     - low
+     - rises with the first finished map
+   * - ``egr_ready``
+     - no transfer, since ``egr_valid`` is low
+     - as in function
+
+The channel sequencers are not reset with the block, and a sequencer may
+still return data of soft senses sent before the reset. Each channel of the
+block therefore waits for its ``chN_sense_idle`` before it takes sense
+beats or sends commands again. A sequencer that never raises
+``chN_sense_idle`` leaves its channel without commands after each reset.
+
+- A report accepted in the last 16 cycles before ``rst_n`` falls may be lost
+  without a reject. Upstream counts all open reads as closed at a reset.
+- The four-state simulation of the synthesized netlists of both runs shows no
+  control output unknown after reset.
+- The number of cycles from the rise of ``rst_n`` to the rise of
+  ``rpt_ready`` was not measured. It is at least the length of the sweep.
+
+Timing at the ports
+-------------------
+
+Every port other than ``clk`` and ``scan_en`` meets a register inside the
+block. The external delays are the specification's and count from the
+balancing point. The scan ports take the budget of the north and south
+edges, where they stand.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - input delay, max and min (ps)
+     - output delay, max and min (ps)
+   * - ``rpt_*``
+     - 500 and 0
+     - 500 and 0
+   * - ``egr_*``
+     - 500 and 0
+     - 500 and 0
+   * - ``chN_*``
+     - 445 and 0
+     - 445 and 0
+   * - ``scan_in``, ``scan_out``
+     - 500 and 0
+     - 500 and 0
+
+The block is closed with a BUFx4 (RVT) driving each input and 10 fF on each
+output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV. The
+path from ``rst_n`` to the first synchronizer stage is held to one period
+from the pin without clock latency, and its hold is not checked. The timing
+views are written without the input drivers.
+
+.. list-table:: Worst slack at the ports and across the levels
+   :header-rows: 1
+
+   * - check
+     - setup at SS
+     - hold at FF
+     - source
+   * - top, partitions by their views
+     - +87.1 ps (``ch11_cmd_ready`` into ``u_part5``)
+     - +4.1 ps (``scan_in[65]`` into ``u_part3``)
+     - run top-strip-feed, sign-off
+   * - flat, both levels with extracted parasitics, all eight slots
+     - +45.1 ps (inside a partition's scheduler)
+     - +7.5 ps (scan path in a partition's ingress)
+     - flat timing on runs part-slvt and top-strip-feed
+
+Risks of the specification
+--------------------------
+
+The clock's distance to the northeast partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slot carries the same partition tree, so the top tree must bring the
+clock to ``u_part7`` inside its budget and the insertion cap without moving
+the arrival at the partition ports. The table below shows that it did, and
+the total insertion and skew are in the clock table.
+
+.. list-table:: Northeast partition
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+     - source
+   * - Manhattan distance from the ``clk`` pin to the clock pin of
+       ``u_part7``
+     - 639.6 um
+     -
+     - DEF of run top-strip-feed, LEF of run part-slvt
+   * - top pin to the latest partition clock pin (``u_part7``), late at SS
+     - 305.9 ps
+     - 330 ps
+     - clock check on runs part-slvt and top-strip-feed
+   * - eight partition clock pins, earliest to latest
+     - 3.7 ps
+     - 20 ps
+     - clock check on runs part-slvt and top-strip-feed
+
+Ingress and egress over the block's height
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reports enter at the north end and reach the southern pair (parts 0 and 4)
+through one spine station between rows 1 and 2. Maps of the northern pair
+(parts 3 and 7) travel the full height to the south port. The latency bound
+held with cycles to spare, and egress runs at its rate. The timing of the
+long spine wires is in the slack table.
+
+.. list-table:: Latency and egress (testbench in the sign-off run of top-strip-feed)
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - idle dispatch latency, all 16 channels
+     - 8 cycles
+     - 14 cycles
+   * - egress per codeword
+     - 256 cycles
+     - 258 cycles
+
+One netlist in eight slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One partition netlist and one set of port budgets serve all eight slots,
+mirrored or not, each with a different clock arrival. Flat timing across
+both levels times all eight slots (see the slack table), and the clock check
+shows how far the slots lie apart.
+
+.. list-table:: Slot arrivals (clock check on runs part-slvt and top-strip-feed)
+   :header-rows: 1
+
+   * - figure, late at SS
+     - measured
+     - limit
+   * - mean register arrival of each slot
+     - 462.6 to 466.2 ps
+     -
+   * - spine registers against the partitions' mean
+     - +9.2 ps
+     - 25 ps
+   * - spine SRAMs against the partitions' mean
+     - +23.5 ps
+     - 25 ps
+   * - partition clock pin to its latest flop or SRAM
+     - 172.5 ps
+     - 190 ps
+   * - skew inside a partition
+     - 29.1 ps
+     - 45 ps
+
+Not checked, or resting on estimates
+------------------------------------
+
+- The kit's SRAM models have typical timing views only, which all corners
+  reuse with 10% derates on the SRAM cells. Paths through SRAM pins at SS or
+  FF are estimates.
+- The SRAMs are black boxes with no layout, taken as their LEF pins in DRC
+  and LVS. The kit has no LVS deck. LVS traced the metal and vias of the GDS
+  to the pins of the cells and extracted no device. The kit has no antenna
+  rules either, and antennas were not checked.
+- DRC ran on windows that the sign-off command draws, and the rest of the die
+  was not checked (table below). Markers in rules that stock blocks break as
+  well are not judged.
+- The bump sites are assumed, and the top's drop rests on them.
+- The static drop counts the SRAMs as the sign-off command does, and neither
+  level has a sign-off drop at its power budget (see Static drop).
+- Glitch power is left out, because the activity comes from a simulation
+  without cell delays.
+- Insertion and skew across both levels at FF, the input timing of
+  ``scan_en`` in shift, and the time from reset to ``rpt_ready`` were not
+  measured.
+
+.. list-table:: DRC windows
+   :header-rows: 1
+
+   * - item
+     - partition (run part-slvt)
+     - top (run top-strip-feed)
+   * - windows in the whole sign-off run
+     - 44 of 216
+     - 392 of 1960
+   * - a second draw of windows (seed 7)
+     - passed
+     - passed
+   * - markers in rules that stock blocks break, not judged
+     - 18,730
+     - 145,809
 
 Views
 -----
@@ -71,11 +750,14 @@ Views
    :header-rows: 1
 
    * - view
-     - state in this version
-   * - partition GDS, LEF and Liberty (slow, typical, fast)
-     - built by ``make`` from the routed partition
-   * - top-level GDS, LEF and Liberty (slow, typical, fast)
-     - built by ``make gds-twill_rdu final-views-twill_rdu`` from the routed
-       top, each Liberty view in a session of its own corner
+     - content
+   * - GDS
+     - the top with the eight partitions merged
+   * - LEF
+     - outline, pins and the obstruction
+   * - Liberty
+     - SS, TT and FF, with the clock latencies in the port arcs
    * - netlists and SPEF
-     - built by the flow under ``build/``, not committed
+     - both levels
+
+The flow builds the views under ``build/``, and none is committed.
