@@ -1,9 +1,13 @@
 # CLOCK
 create_clock -name clk -period 10000 [get_ports clk]
 
-# MODE
-# Scan enable is held high for the whole shift. Capture cycles run with it low and are covered by the func mode at its shorter period.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] rdu_part.tcl]
+
+# SCAN ENABLE
+# Scan enable is timed as an input of the test clock, so its buffer tree to every SE pin and clock gate
+# test enable must settle within the period. The top takes 60% of the test period to the partition pin, as it
+# does of the functional period on the other spine-side inputs.
+# Capture cycles run with scan enable low and are covered by the func mode at its shorter period.
+set_input_delay {*}$outside -max 6000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
