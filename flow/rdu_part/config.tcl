@@ -64,5 +64,7 @@ set clock_vt SL                                         ;# tree cells after bala
 set clock_pin_driver BUFx24_ASAP7_75t_L                 ;# the top's last clock buffer, about 20 um from the pin
 
 # TIMING REPAIR
+# scan_en reaches every flop and clock gate, and held by case analysis its net would get no repair.
+set repair_free_inputs scan_en
 set setup_margin 10
 set hold_margin 15

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/rdu_part/config.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 read_db $results/3_place.odb
 read_sdc $::env(SDC_FILE)
@@ -10,7 +11,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(DONT_USE)
 
 # PORT BUFFERS
-# Placement repair leaves a few ports wired straight to logic, and every switching port needs a buffer.
+# Placement repair leaves a few ports wired straight to logic, and every switching port needs a buffer. The
+# ports that the function mode holds by case analysis are left free here and in repair, since the shift mode
+# times them.
+unset_case_analysis [get_ports $repair_free_inputs]
 buffer_ports -inputs -outputs
 detailed_placement
 
@@ -45,6 +49,16 @@ detailed_placement
 swap_clock_cells clk $clock_vt
 global_connect
 
+# SCAN CHAINS BY CLOCK LEAF
+set flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+lassign [restitch_scan_chains $flops $scan_edge 0 $scan_chains] links crossings removed
+puts "scan chains restitched: $links flops, $crossings links between clock leaves, $removed buffers removed"
+
 # TREE
 estimate_parasitics -placement
 report_clock_latency -digits 1
@@ -54,6 +68,7 @@ report_clock_skew -digits 1
 # The port delays count from the mean register arrival, which only exists once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports $repair_free_inputs]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -64,6 +79,7 @@ global_connect
 check_supplies
 
 # TIMING
+set_case_analysis 0 [get_ports $repair_free_inputs]
 estimate_parasitics -placement
 report_design_area
 report_clock_latency -digits 1

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/twill_rdu/config.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/clock.tcl
+source $::env(FLOW_DIR)/scan.tcl
 
 read_db $results/3_place.odb
 read_sdc $::env(SDC_FILE)
@@ -197,6 +198,22 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $hand_built]
+
+# SCAN CHAINS BY CLOCK LEAF
+# The halves of the spine keep their chains, 0 to 3 from the south edge and 4 to 7 from the north.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list $inst [lindex [flop_centre $inst] 1]]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set half [expr {[llength $flops] / 2}]
+set chain_count [expr {$scan_chains / 2}]
+foreach edge {south north} first [list 0 $chain_count] records [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
+  lassign [restitch_scan_chains [lmap record $records {lindex $record 0}] $edge $first $chain_count] links crossings removed
+  puts "scan chains restitched from the $edge edge: $links flops, $crossings links between clock leaves, $removed buffers removed"
+}
 
 # TREE
 report_clock_latency -digits 1
