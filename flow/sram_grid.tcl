@@ -86,3 +86,48 @@ proc clear_sram_pin_edges {master_pattern spacing} {
   }
   puts "SRAM pin edges: $removed M4-M5 vias removed within $spacing um of a signal pin"
 }
+
+# ROW END STRAPS
+# A row that ends at a macro's halo or at the core edge is fed along M1 and M2 from one side only. Where the
+# nearest core strap pair stands more than the reach from such a row end, a pair of straps is added just
+# inside it, so that the cells there are fed like the rest of the core. An offset places the centre of a
+# pair's first strap. Returns the centres added.
+proc add_row_end_straps {grid layer width spacing pitch offset reach} {
+  set block [ord::get_db_block]
+  set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set pair [expr {2 * $width + $spacing}]
+  set inset 0.300
+
+  # ROW ENDS
+  set ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    if {$right - $left < 2 * ($inset + $pair)} {
+      continue
+    }
+    dict set ends [format "%.3f 1" $left] 1
+    dict set ends [format "%.3f -1" $right] 1
+  }
+
+  set centres {}
+  foreach end [dict keys $ends] {
+    lassign $end edge side
+    set index [expr {($edge - $core_left - $offset) / $pitch}]
+    set index [expr {$side < 0 ? floor($index) : ceil($index)}]
+    set core_pair [expr {$core_left + $offset + $index * $pitch - $width / 2}]
+    set gap [expr {$side < 0 ? $edge - ($core_pair + $pair) : $core_pair - $edge}]
+    if {$gap <= $reach} {
+      continue
+    }
+    set start [expr {$side < 0 ? $edge - $inset - $pair : $edge + $inset}]
+    lappend centres [format %.3f [expr {$start + $width / 2}]]
+  }
+  set centres [lsort -real -unique $centres]
+  foreach centre $centres {
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset [expr {$centre - $core_left}] -number_of_straps 1
+  }
+  return $centres
+}

@@ -36,6 +36,7 @@ set m5_strap_offset 0.300
 set m6_strap_pitch 5.376
 set m6_strap_offset 1.536
 set supply_pin_layer M6
+set row_end_reach 1.0     ;# um from a row end at a macro halo to the nearest M5 strap pair
 
 # ROUTING
 set signal_layers M2-M6

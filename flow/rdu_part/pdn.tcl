@@ -18,6 +18,9 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
+set row_end_straps [add_row_end_straps core M5 $m5_strap_width $m5_strap_spacing $m5_strap_pitch $m5_strap_offset \
+  $row_end_reach]
+puts "row end straps on M5 at: $row_end_straps"
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
