@@ -59,7 +59,7 @@ $(BUILD)/%/synth.stamp: $$(RTL_$$*) $(SDC_SOURCES) $$(SDC_$$*) tools/synth.tcl $
 	$(update_stamp)
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $(FLOW_COMMON) flow/%/floorplan.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(BLOCK_LEFS_$$*) $$(BLOCK_LIBS_$$*) FORCE
 	$(update_stamp)
-$(BUILD)/%/pdn.stamp: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/sram_grid.tcl flow/%/pdn.tcl FORCE
+$(BUILD)/%/pdn.stamp: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/sram_grid.tcl flow/%/pdn.tcl $$(wildcard flow/$$*/grid_edits.tcl) FORCE
 	$(update_stamp)
 $(BUILD)/%/scan.stamp: $(BUILD)/%/2_pdn.odb $(FLOW_COMMON) flow/scan.tcl flow/%/scan_swap.tcl FORCE
 	$(update_stamp)

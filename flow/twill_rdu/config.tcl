@@ -71,6 +71,9 @@ set m9_strap_pitch 6.000
 set supply_pin_layer M9
 set channel_grid_halo 0.500   ;# um, partition grid halo above and below
 set edge_grid_halo 0.500      ;# um, partition grid halo toward the side edge
+set row_end_reach 1.0         ;# um from a row end to the nearest M5 strap pair
+set spine_strap_reach 6.5     ;# um, one M9 pitch and a half strap past a spine M8 strap's end
+set m8_wide_spacing 1.0       ;# um, M8 spacing between straps of 1 um and wider over a long run
 
 # ROUTING
 # scan_en reaches every spine flop, and held by case analysis its net would get no repair on routed wires.

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/twill_rdu/config.tcl
 source $::env(FLOW_DIR)/sram_grid.tcl
+source $::env(FLOW_DIR)/twill_rdu/grid_edits.tcl
 
 read_db $results/2_floorplan.odb
 
@@ -28,6 +29,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
+set row_end_straps [add_row_end_straps core M5 $m5_strap_width $m5_strap_spacing $m5_strap_pitch $m5_strap_offset \
+  $row_end_reach]
+puts "row end straps on M5 at: $row_end_straps"
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] \
@@ -121,6 +125,12 @@ foreach stack_via $stack_vias {
   }
 }
 puts "wide stacks: [dict size $wide_places] places, $removed M6-M7 arrays removed"
+
+# SYMMETRY AND SPINE FEED
+lassign [mirror_west_grid $spine_left $spine_right] removed copied
+puts "east half: $removed supply shapes removed, $copied mirrored from the west"
+puts "spine M8 straps carried onto the next M9 strap: [extend_spine_straps $spine_left $spine_right $m8_strap_width \
+  $spine_strap_reach $m8_wide_spacing]"
 clear_sram_pin_edges fakeram* 0.040
 
 check_power_grid -net VDD
