@@ -189,3 +189,4 @@ clean-flow:
 include tools/tools.mk
 -include model/model.mk tb/bench.mk
 include scripts/checks.mk
+include scripts/handoff.mk
