@@ -117,10 +117,11 @@ $(HANDOFF)/budgets/rdu_part_$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/rdu_part_$(1)_$(2
 	@mkdir -p $$(@D)
 	@python3 scripts/handoff_sdc.py budgets $$< $$@ \
 	  --note "Port budgets of rdu_part, mode $(1), $(2) corner: the clock and port delays of $(HANDOFF_SDC_rdu_part_$(1)), read on the final layout."
-$(HANDOFF_WORK)/budgets/rdu_part_$(1)_$(2).same: $(HANDOFF)/budgets/rdu_part_$(1)_$(2).sdc signoff/rdu_part.toml scripts/handoff_sdc.py
+$(HANDOFF_WORK)/budgets/rdu_part_$(1)_$(2).same: $(HANDOFF)/budgets/rdu_part_$(1)_$(2).sdc $(HANDOFF)/sdc/rdu_part_$(1)_$(2).sdc \
+    signoff/rdu_part.toml scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	@python3 scripts/handoff_sdc.py compare-signoff --config signoff/rdu_part.toml --mode $(1) \
-	  --ports $(HANDOFF_WORK)/sdc/rdu_part_$(1)_$(2).ports --sdc $$< \
+	  --ports $(HANDOFF_WORK)/sdc/rdu_part_$(1)_$(2).ports --sdc $$< --held $(HANDOFF)/sdc/rdu_part_$(1)_$(2).sdc \
 	  --configured $$(@:.same=.configured) --constrained $$(@:.same=.constrained)
 	@diff -u $$(@:.same=.configured) $$(@:.same=.constrained) > $$(@:.same=.diff) \
 	  || { head -20 $$(@:.same=.diff); echo "$$<: other budgets than signoff/rdu_part.toml gives"; exit 1; }

@@ -124,12 +124,27 @@ def constrained_budgets(sdc, ports):
     return found
 
 
+def held_ports(sdc):
+    """Ports that an SDC holds by case analysis, which have no budget in that mode."""
+    held = set()
+    for line in statements(sdc):
+        if line.startswith("set_case_analysis"):
+            targets = re.search(r"\[get_ports \{([^}]*)\}\]\s*$", line)
+            if not targets:
+                sys.exit(f"{sdc}: no port in: {line}")
+            held.update(targets.group(1).split())
+    return held
+
+
 def compare_signoff(arguments):
     with open(arguments.ports) as handle:
         ports = [tuple(line.split()) for line in handle if line.strip()]
+    held = held_ports(arguments.held) if arguments.held else set()
+    ports = [entry for entry in ports if entry[0] not in held]
     tables = {
         arguments.configured: configured_budgets(arguments.config, arguments.mode, ports),
-        arguments.constrained: constrained_budgets(arguments.sdc, ports),
+        arguments.constrained: {key: value for key, value in constrained_budgets(arguments.sdc, ports).items()
+                                if key[0] not in held},
     }
     for path, table in tables.items():
         with open(path, "w") as handle:
@@ -173,6 +188,7 @@ command.add_argument("--ports", required=True)
 command.add_argument("--sdc", required=True)
 command.add_argument("--configured", required=True)
 command.add_argument("--constrained", required=True)
+command.add_argument("--held", help="the mode's whole SDC, whose case analysis takes ports out of both tables")
 command.set_defaults(run=compare_signoff)
 
 arguments = parser.parse_args()
