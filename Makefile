@@ -158,11 +158,12 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 # Every level to GDS and its views, the sign-off command on each level, then the project's own checks on
 # the final netlists. Each step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat
+SIGNOFF_CORES ?= 8
 
 signoff: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
 	@status=0; \
-	signoff run signoff/rdu_part.toml -j 8 || status=1; \
-	signoff run signoff/twill_rdu.toml -j 8 || status=1; \
+	signoff run signoff/rdu_part.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/twill_rdu.toml -j $(SIGNOFF_CORES) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef || status=1; \
 	done; \
