@@ -11,9 +11,11 @@ proc mirror_west_grid {spine_left spine_right} {
   set right [ord::microns_to_dbu $spine_right]
   set removed 0
   set copied 0
+  set widened 0
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
       set west {}
+      set across {}
       foreach sbox [$swire getWires] {
         set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
         if {$centre > $right} {
@@ -21,6 +23,24 @@ proc mirror_west_grid {spine_left spine_right} {
           incr removed
         } elseif {$centre < $left} {
           lappend west $sbox
+        } elseif {![$sbox isVia] && [$sbox xMin] < $left && [$sbox xMax] > $right} {
+          lappend across $sbox
+        }
+      }
+      # A strap that crosses the spine keeps the tool's ends, which differ at the two edges of the core: the
+      # west end reaches the row end strap and the east end stops at the M9 strap before it. It is widened
+      # to the union of itself and its mirror image, so that it covers the mirrored vias at the east end.
+      foreach sbox $across {
+        set x0 [expr {min([$sbox xMin], $mirror_sum - [$sbox xMax])}]
+        set x1 [expr {max([$sbox xMax], $mirror_sum - [$sbox xMin])}]
+        if {$x0 != [$sbox xMin] || $x1 != [$sbox xMax]} {
+          set layer [$sbox getTechLayer]
+          set shape [$sbox getWireShapeType]
+          set y0 [$sbox yMin]
+          set y1 [$sbox yMax]
+          odb::dbSBox_destroy $sbox
+          odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+          incr widened
         }
       }
       foreach sbox $west {
@@ -43,7 +63,7 @@ proc mirror_west_grid {spine_left spine_right} {
       }
     }
   }
-  return [list $removed $copied]
+  return [list $removed $copied $widened]
 }
 
 # SPINE STRAP ENDS
@@ -58,6 +78,8 @@ proc extend_spine_straps {spine_left spine_right strap_width reach spacing} {
   set right [ord::microns_to_dbu $spine_right]
   set reach [ord::microns_to_dbu $reach]
   set spacing [ord::microns_to_dbu $spacing]
+  set min_spacing [ord::microns_to_dbu 0.040]
+  set wide_run [ord::microns_to_dbu 1.800]
 
   # SHAPES ON M8 AND M9
   foreach net_name {VDD VSS} {
@@ -103,6 +125,8 @@ proc extend_spine_straps {spine_left spine_right strap_width reach spacing} {
   }
 
   set added 0
+  set bridged 0
+  set skipped 0
   foreach net_name {VDD VSS} other {VSS VDD} {
     foreach strap $straps($net_name) {
       lassign $strap swire x0 y0 x1 y1
@@ -142,6 +166,55 @@ proc extend_spine_straps {spine_left spine_right strap_width reach spacing} {
         if {!$clear} {
           continue
         }
+
+        # M8 of the same net within spacing: where the partitions' M8 ends on the same M9 strap a little
+        # above or below, the gap between the two is filled over their common width, so that they form one
+        # shape. The wide spacing holds over a parallel run of 1.8 um or more, the minimum spacing of the
+        # layer below that. Shapes that touch the strap or its extension are part of it. Any other shape of
+        # the net within spacing leaves the strap as it is.
+        set ux0 [expr {min($x0, $ex0)}]
+        set ux1 [expr {max($x1, $ex1)}]
+        set bridges {}
+        foreach box $lower_boxes($net_name) {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx0 <= $ux1 && $bx1 >= $ux0 && $by0 <= $y1 && $by1 >= $y0} {
+            continue
+          }
+          set gap_x [expr {max($bx0 - $ex1, $ex0 - $bx1)}]
+          set gap_y [expr {max($by0 - $y1, $y0 - $by1)}]
+          set common [expr {min($ex1, $bx1) - max($ex0, $bx0)}]
+          set run [expr {$gap_y > 0 ? $common : min($y1, $by1) - max($y0, $by0)}]
+          set needed [expr {$run >= $wide_run ? $spacing : $min_spacing}]
+          if {hypot(max($gap_x, 0), max($gap_y, 0)) >= $needed} {
+            continue
+          }
+          if {$gap_x < 0 && $gap_y > 0 && $common >= $strap_width - $min_spacing} {
+            set bridge [list [expr {max($ex0, $bx0)}] [expr {$by0 > $y1 ? $y1 : $by1}] \
+              [expr {min($ex1, $bx1)}] [expr {$by0 > $y1 ? $by0 : $y0}]]
+            set bridges [lsort -unique [concat $bridges [list $bridge]]]
+          } else {
+            set clear 0
+            break
+          }
+        }
+        foreach bridge $bridges {
+          lassign $bridge bx0 by0 bx1 by1
+          foreach box $lower_boxes($other) {
+            lassign $box ox0 oy0 ox1 oy1
+            if {$ox0 < $bx1 + $spacing && $ox1 > $bx0 - $spacing && $oy0 < $by1 + $spacing && $oy1 > $by0 - $spacing} {
+              set clear 0
+            }
+          }
+        }
+        if {!$clear} {
+          incr skipped
+          continue
+        }
+        foreach bridge $bridges {
+          odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] {*}$bridge STRIPE
+          lappend lower_boxes($net_name) $bridge
+          incr bridged
+        }
         odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] $ex0 $y0 $ex1 $y1 STRIPE
         set joined 0
         foreach joint $joints($net_name) {
@@ -158,5 +231,5 @@ proc extend_spine_straps {spine_left spine_right strap_width reach spacing} {
       }
     }
   }
-  return $added
+  return [list $added $bridged $skipped]
 }

@@ -127,10 +127,11 @@ foreach stack_via $stack_vias {
 puts "wide stacks: [dict size $wide_places] places, $removed M6-M7 arrays removed"
 
 # SYMMETRY AND SPINE FEED
-lassign [mirror_west_grid $spine_left $spine_right] removed copied
-puts "east half: $removed supply shapes removed, $copied mirrored from the west"
-puts "spine M8 straps carried onto the next M9 strap: [extend_spine_straps $spine_left $spine_right $m8_strap_width \
-  $spine_strap_reach $m8_wide_spacing]"
+lassign [mirror_west_grid $spine_left $spine_right] removed copied widened
+puts "east half: $removed supply shapes removed, $copied mirrored from the west, $widened straps across the spine widened"
+lassign [extend_spine_straps $spine_left $spine_right $m8_strap_width $spine_strap_reach $m8_wide_spacing] \
+  added bridged skipped
+puts "spine M8 straps carried onto the next M9 strap: $added ($bridged gaps to M8 of the same net filled, $skipped left short)"
 clear_sram_pin_edges fakeram* 0.040
 
 check_power_grid -net VDD
