@@ -76,7 +76,10 @@ plus 50 ps for that buffer and wire, so 495 ps.
      - 495 / -35
      - 581
 
-``scan_en`` is held by case analysis in both modes and has no budget.
+``scan_en`` is held low by case analysis in func and has no budget there. In
+shift it is an input of the 10 ns test clock with a maximum input delay of
+6 ns into a partition and 5 ns at the block, and 0 ns minimum (see Scan
+shift below).
 
 Hold at the channel ports
 -------------------------
@@ -146,9 +149,14 @@ depend on the period, and setup has more than 9 ns of room at 10 ns. The
 capture cycles run with ``scan_en`` low and are covered by the func mode at
 its shorter period.
 
-Because ``scan_en`` is held in both modes, its own paths from the port to the
-scan flops and clock gates are timed in neither, and nothing in these
-constraints bounds them.
+``scan_en`` keeps its case value of 0 in func. In shift it is timed as an
+input of the test clock: 6 ns of maximum input delay at a partition's port
+and 5 ns at the block's, 0 ns minimum. Its paths from the port through its
+buffer tree to every scan flop's SE pin and every clock gate's test enable
+are then timed for setup and hold, so a missing or broken scan-enable tree
+fails timing. The partition's budget leaves 4 ns of the period for its tree
+and the top's 1 ns more for the spine's distribution. The timing views are
+written with ``scan_en`` free, so the top sees its arcs.
 
 Drivers and loads
 -----------------

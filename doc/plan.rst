@@ -701,6 +701,28 @@ split in two:
      - 7.2 mW
      - 1.6 mW
 
+At the top each partition counts at its power budget of 14.2 mW: 7.2 mW
+for its six SRAMs at the figures above and 7.0 mW of logic, the partition's
+goal at TT on the sustained workload. Where the sign-off command analyses an
+SRAM model directly (the six SRAMs in the partition's own run, the two
+report queue SRAMs at the top), it counts the model's Liberty power plus
+the figure above: a report queue SRAM draws 3.35 mW at the top against
+0.8 mW, and a partition 30.7 mW in its own run against 14.2 mW. Those
+drops therefore err on the safe side.
+
+Three features of the grid come from the drop analyses:
+
+- Every row end that stands more than 1 um from a core strap pair, beside
+  an SRAM halo or at a side edge, gets an M5 strap pair just inside it, so
+  that its M1 rail is fed from both ends like the rest of the core. This
+  holds at both levels.
+- At the top the grid east of the spine is the mirror of the grid west of
+  it. The grid tool extends straps only eastwards, which cost the east
+  edge strip 18 of its 84 VDD M6 straps until the east half was mirrored.
+- The spine's M8 straps run on over the next M9 strap of their net at both
+  ends, so the spine meets the bump straps beside it directly and not only
+  through the north band.
+
 The SRAMs draw 59.2 mW over the block. Most of the partition's macro current
 (6.0 of 7.2 mW) is in the map SRAMs on the spine side, so the M5 straps over
 them carry the largest share. Cell power is taken from the sustained workload
@@ -720,14 +742,20 @@ Scan and modes
      - 0
    * - ``shift``
      - 10 ns (100 MHz)
-     - held at 1
+     - an input at the test clock: 6 ns into a partition, 5 ns at the block
 
 Scan flops are SDFH, whose output is QN, so each chain inverts at every flop.
 No flop has an asynchronous reset. The clock gates take ``scan_en`` as their
 test enable, so every flop is clocked in shift.
 
 Each partition has 16 chains and the top has 8, about 375 flops each. They are
-stitched by location after the first global placement. No chain crosses a
+stitched by location after the first global placement, so that placement
+sees them, and restitched once the clock tree stands: each chain runs
+through the flops of one clock leaf before it moves to the next, and its
+ends are the flops nearest its ports. Fewer links then join two leaves, and
+each such link carries the skew between two leaves into a hold check (291
+links of 6,393 in the partition and 193 of 5,214 at the top, against 3,543
+and 3,250 when stitched by location alone). No chain crosses a
 level, so no lockup latch is needed. The partition chains have their scan
 ports on the spine side and are brought to block ports of their own at the
 spine ends, which makes 136 chains at the block. We number them 0 to 7 for the

@@ -213,6 +213,51 @@ path met.
      - none reported
      - 0
      - 159,346
+   * - part-leaf-first
+     - rdu_part
+     - GDS, sign-off equivalence failed (194 registers)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - top-chain-far
+     - twill_rdu
+     - setup missed into ``scan_out[41]``
+     - -37.6
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - part-leaf
+     - rdu_part
+     - GDS and views, whole sign-off run
+     - +45.9 (sign-off +57.8)
+     - 0
+     - +11.3 (sign-off +10.3)
+     - 0 (16 gcell edges over the adjusted capacity)
+     - 0
+     - 10,703
+   * - top-leaf-first
+     - twill_rdu
+     - GDS, router left 28 spacing violations on the grid
+     - +50.5
+     - 0
+     - +6.5
+     - 0 (1 gcell edge over the adjusted capacity)
+     - 28
+     - 159,213
+   * - top-leaf
+     - twill_rdu
+     - GDS and views, whole sign-off run
+     - +50.5 (sign-off +44.9)
+     - 0
+     - +6.5 (sign-off +8.0)
+     - 0 (1 gcell edge over the adjusted capacity)
+     - 0
+     - 159,213
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -255,6 +300,20 @@ with their full outline). The records:
 - ``top_strip_supply.rst``: the edge strips' VDD reaches its M9 strap, and
   the top's drop at the requirements' SRAM power in a solver study
   (top-strip-feed).
+- ``top_supply_budget.rst``: the top's drop with each partition at its
+  14.2 mW budget, the mirrored east half, the spine straps carried onto the
+  bump straps and the row end straps (top-strip-feed in run ir-base,
+  top-leaf-first, top-leaf).
+- ``partition_row_ends.rst``: M5 straps at the row ends beside the SRAM
+  halos, where the partition's worst drop stood (part-slvt, part-leaf).
+- ``scan_chain_leaves.rst``: scan chains restitched by clock leaf after the
+  tree, and the hold repair they save (part-leaf-first, top-chain-far,
+  part-leaf, top-leaf).
+- ``scan_enable_timing.rst``: ``scan_en`` timed as an input of the test
+  clock in shift at both levels (part-leaf, top-leaf).
+- ``spine_sram_clock.rst``: the report queue SRAMs' clock arrival against
+  the partitions' register mean (top-slvt, top-strip-feed, top-leaf).
+- ``handoff.rst``: the hand-off views and flat timing of the final layouts.
 
 Stage times
 -----------
