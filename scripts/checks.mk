@@ -157,9 +157,14 @@ timing_env = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" TIMING_MACROS="$(
   TOP_SPEF=$(call TIMING_SPEF,twill_rdu) PART_SPEF=$(call TIMING_SPEF,rdu_part) \
   TOP_DEF=$(call TIMING_DEF,twill_rdu) PART_DEF=$(call TIMING_DEF,rdu_part) REPORT_DIR=$(2) $(3)
 
+# The limits and budgets hold at SS. CLOCK_CORNER=fast measures the same figures at FF, for the integration
+# notes, judged against the same limits and written to a folder of its own.
+CLOCK_CORNER ?= slow
+CLOCK_FOLDER := $(CHECK_BUILD)/clock$(if $(filter-out slow,$(CLOCK_CORNER)),_$(CLOCK_CORNER))
+
 # $(call clock_check,TOP_NETLIST,FOLDER,OTHER_INPUTS)
 clock_check = mkdir -p $(2) && { \
-  $(call timing_env,$(1),$(2),$(3)) TIMING_CORNER=slow INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+  $(call timing_env,$(1),$(2),$(3)) TIMING_CORNER=$(CLOCK_CORNER) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
     TOP_TREE_BUDGET=$(TOP_TREE_BUDGET) SLOT_SPREAD_BUDGET=$(SLOT_SPREAD_BUDGET) \
     PARTITION_TREE_BUDGET=$(PARTITION_TREE_BUDGET) PARTITION_SKEW_BUDGET=$(PARTITION_SKEW_BUDGET) \
     SPINE_MATCH_BUDGET=$(SPINE_MATCH_BUDGET) \
@@ -170,8 +175,8 @@ clock_check = mkdir -p $(2) && { \
 
 check-clock: $(TIMING_INPUTS) scripts/flat_design.tcl scripts/check_clock.tcl
 	@$(verify_copies)
-	@echo "clock insertion and skew, flat, on $(call TIMING_NETLIST,twill_rdu)"
-	@$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_BUILD)/clock)
+	@echo "clock insertion and skew, flat, at corner $(CLOCK_CORNER), on $(call TIMING_NETLIST,twill_rdu)"
+	@$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CLOCK_FOLDER))
 
 # $(call flat_timing,TOP_NETLIST,FOLDER,MODES,CORNERS,OTHER_INPUTS)
 # One session for each mode and corner, as the sign-off command times them. The summary then needs a
