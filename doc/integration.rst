@@ -9,34 +9,36 @@ Twill-RDU interface, and the port and clock budgets are derived in Timing
 budgets. These notes give what the chip needs to place, feed, clock, test
 and time the block.
 
-The figures come from the two layouts below, from its sign-off run
-or from the project's own checks, which ran on the two layouts together.
-Each table names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF
-0.77 V and 0 C.
+The figures come from the two layouts below, from their whole sign-off runs
+or from the project's own checks, which ran on the two layouts together, all
+within one ``make signoff`` in a clean clone of commit 744e9f5. The
+hand-off views and flat timing come from ``make handoff`` right after it in
+the same clone (run record Hand-off views). Each table names its run. SS is
+0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
 
    * - run
      - level
-     - layout built at
-     - whole sign-off run at
+     - layout built by ``make`` from the files of
+     - whole sign-off run
      - verdict
-   * - part-slvt
+   * - part-leaf
      - ``rdu_part``
-     - commit cf70dfc
-     - commit a6a8f7a
+     - commit 0f31003 (744e9f5 changes no input of the layout)
+     - ``make signoff``, clean clone of commit 744e9f5
      - SIGNOFF PASS
-   * - top-strip-feed
+   * - top-leaf
      - ``twill_rdu``
-     - commit 4154123
-     - commit 4154123
-     - SIGNOFF OPEN, static drop only
+     - commit 0f31003 (744e9f5 changes no input of the layout)
+     - ``make signoff``, clean clone of commit 744e9f5
+     - SIGNOFF PASS
 
 Placement
 ---------
 
-.. list-table:: Outline and layers (run top-strip-feed)
+.. list-table:: Outline and layers (run top-leaf)
    :header-rows: 1
 
    * - item
@@ -75,7 +77,7 @@ configuration enter on the north edge and maps leave on the south edge, both
 within the width of the spine. Pin shapes are in the LEF of the block, and
 the positions below are pin centres.
 
-.. list-table:: Pins by edge (DEF of run top-strip-feed)
+.. list-table:: Pins by edge (DEF of run top-leaf)
    :header-rows: 1
 
    * - edge
@@ -134,7 +136,7 @@ from the south. Channel N and channel N + 8 stand at the same height. Each
 channel has 116 pins (64 of ``cmd_data``, 32 of ``sense_data``, 16 of
 ``die_ready`` and four single pins).
 
-.. list-table:: Channel pins (DEF of run top-strip-feed)
+.. list-table:: Channel pins (DEF of run top-leaf)
    :header-rows: 1
 
    * - channels, west and east
@@ -192,7 +194,7 @@ channel has 116 pins (64 of ``cmd_data``, 32 of ``sense_data``, 16 of
      - 69
      - 47
 
-.. list-table:: Pin shapes (DEF of run top-strip-feed)
+.. list-table:: Pin shapes (DEF of run top-leaf)
    :header-rows: 1
 
    * - layer
@@ -222,9 +224,11 @@ Supply
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
 M9 straps of its mesh, which run the full height of the block and are fed
 from above. The straps of the two nets alternate and stand symmetric about
-the vertical axis of the block.
+the vertical axis of the block. The whole grid east of the spine is the
+mirror image of the grid west of it (run record Top supply at the
+partitions' budget).
 
-.. list-table:: Supply pins (LEF and DEF of run top-strip-feed)
+.. list-table:: Supply pins (LEF and DEF of run top-leaf)
    :header-rows: 1
 
    * - net
@@ -255,7 +259,7 @@ of the block, centred on the outline, and writes the feed points into the
 ``[power]`` table of ``signoff/twill_rdu.toml``. The real bump map of the
 chip will differ, and the drop must then be analysed again.
 
-.. list-table:: Assumed bump sites (bump points of run top-strip-feed)
+.. list-table:: Assumed bump sites (bump points of run top-leaf)
    :header-rows: 1
 
    * - item
@@ -280,11 +284,14 @@ chip will differ, and the drop must then be analysed again.
 Power and current
 ~~~~~~~~~~~~~~~~~
 
-Power is taken at TT on the sustained workload of the testbench. Each
-partition is budgeted as its six SRAMs at the specification's figures plus
-a logic budget. The sign-off command adds the specification's SRAM figures
-to the Liberty power of the kit's SRAM models. Its totals therefore count
-the SRAMs twice.
+Power is taken at TT on the sustained workload of the testbench, and
+current at 0.70 V. Each partition is budgeted as its six SRAMs at the
+specification's figures plus a logic budget of 7.0 mW. At the top the
+sign-off command counts each partition at that 14.2 mW budget. Where it
+analyses a kit SRAM model directly, it counts the model's Liberty power
+plus the specification's figure: in the partition's own run and for the two
+report queue SRAMs of the spine (3.35 mW each, against 0.8 mW). Those
+totals err on the safe side.
 
 .. list-table:: Power and current at TT
    :header-rows: 1
@@ -306,36 +313,38 @@ the SRAMs twice.
      - 20.3
      - sum of the two rows above
    * - partition logic, measured
-     - 5.74
+     - 5.75
      - 8.2
-     - run part-slvt, sign-off
+     - run part-leaf, sign-off
    * - partition as the sign-off command counts it
-     - 30.67
+     - 30.68
      - 43.8
-     - run part-slvt, sign-off
+     - run part-leaf, sign-off
    * - spine logic, port buffers and edge strips, measured
-     - 6.40
-     - 9.1
-     - run top-strip-feed, sign-off
+     - 6.29
+     - 9.0
+     - run top-leaf, sign-off: its total less its macros
    * - spine SRAMs, two at the specification's figures
      - 1.6
      - 2.3
      - specification
-   * - block, partitions at their budget
-     - 121.6
-     - 173.7
+   * - block, partitions at their budget and SRAMs at the specification's
+       figures
+     - 121.5
+     - 173.6
      - 8 partition budgets, spine logic and spine SRAMs
    * - block as the sign-off command counts it
-     - 258.5
-     - 369.3
-     - run top-strip-feed, sign-off
+     - 126.6
+     - 180.8
+     - run top-leaf, sign-off
 
 Static drop
 ~~~~~~~~~~~
 
 The drops of the two levels add, so the specification's limit per rail is
 shared equally between them. The partition is fed at the via stacks of the
-top on its M6 straps, and the top at the bump sites, both taken as ideal
+top on its M6 straps (609 points on each net), and the top at the bump
+sites (540 points on ``VDD`` and 495 on ``VSS``), all taken as ideal
 sources.
 
 .. list-table:: Worst static drop at TT
@@ -348,44 +357,29 @@ sources.
      - ``VSS``
      - source
    * - partition
-     - as the sign-off command counts it
+     - 30.68 mW, as the sign-off command counts it
      - 1.5%
-     - 1.14% (7.96 mV)
-     - 1.22% (8.57 mV)
-     - run part-slvt, sign-off
+     - 0.52% (3.67 mV, at the context store SRAM)
+     - 0.59% (4.10 mV, at the context store SRAM)
+     - run part-leaf, sign-off
    * - top
-     - each partition at the power of its sign-off run
+     - each partition at its 14.2 mW budget
      - 1.5%
-     - 2.72% (19.0 mV, ``u_part3``)
-     - 2.85% (20.0 mV, ``u_part5``)
-     - run top-strip-feed, sign-off
+     - 1.26% (8.82 mV, ``u_part3``)
+     - 1.32% (9.27 mV, ``u_part5``)
+     - run top-leaf, sign-off
    * - sum of the two levels
      -
      - 3%
-     - 3.86%
-     - 4.08%
+     - 1.78%
+     - 1.91%
      - the two rows above
-   * - top, solver study, no sign-off figure
-     - SRAMs at the specification's figures, partition logic as measured
-     - 1.5%
-     - 1.45% (10.2 mV, north end of the spine)
-     - 1.20% (8.4 mV, ``u_part5``)
-     - layout top-strip-feed, run record Edge strip supply
-   * - partition and the solver study
-     -
-     - 3%
-     - 2.59%
-     - 2.42%
-     - the partition row and the study row
 
-As the sign-off command counts the power, the block misses the
-specification's limit on both rails, and the top misses its share. The last
-whole run of the top predates the limit that counts each partition at its
-budget, and sign-off has not measured the drop of the top at that power. The
-drop of the partition at its budget has not been measured either, and its
-row above still counts the SRAMs at the figure of the command. In the layout
-of the top the east edge strip has fewer ``VDD`` M6 straps than the west
-(run record Edge strip supply).
+Both levels meet their share on both rails, and the sums meet the
+specification's 3%. The partition's row counts its six SRAMs at 24.9 mW,
+against the specification's 7.2 mW, so its drop at its budget would be
+lower; that was not analysed. The top's
+drop rests on the assumed bump sites above.
 
 Clock
 -----
@@ -415,54 +409,56 @@ tree builder of the chip the insertion to balance against.
      - limit
      - source
    * - balancing point, mean arrival at the registers of the top
-     - 450.7 ps
-     - 316.4 ps
+     - 444.4 ps
+     - 311.5 ps
      -
-     - run top-strip-feed, sign-off
+     - run top-leaf, sign-off
    * - worst top port register about that mean
-     - 17.1 ps
-     - 17.8 ps
+     - 14.0 ps
+     - 13.4 ps
      - 55.55 ps
-     - run top-strip-feed, sign-off
+     - run top-leaf, sign-off
    * - mean arrival at a partition's registers, from its clock pin
-     - 175.5 ps
-     - 117.3 ps
+     - 176.4 ps
+     - 117.9 ps
      -
-     - run part-slvt, sign-off
+     - run part-leaf, sign-off
    * - worst partition port register about that mean
-     - 14.1 ps
-     - 12.6 ps
+     - 15.1 ps
+     - 12.3 ps
      - 55.55 ps
-     - run part-slvt, sign-off
+     - run part-leaf, sign-off
    * - clock tree path of the timing views, shortest and longest, at 0 ps
        transition on ``clk``
-     - 396.1 and 456.0 ps
-     - 284.0 and 335.4 ps
+     - 397.8 and 456.2 ps
+     - 286.3 and 336.4 ps
      -
-     - views of run top-strip-feed
+     - views of run top-leaf
    * - insertion to the latest flop or SRAM, flat, late derate
-     - 490.3 ps
-     - not measured
-     - 595 ps
-     - clock check on runs part-slvt and top-strip-feed
+     - 490.5 ps (a spine register)
+     - 357.3 ps (a register of ``u_part2``)
+     - 595 ps at SS
+     - clock check on runs part-leaf and top-leaf
    * - earliest flop or SRAM, flat, late derate
-     - 445.5 ps
-     - not measured
+     - 446.9 ps (``u_part4``)
+     - 317.6 ps (a spine register)
      -
-     - clock check on runs part-slvt and top-strip-feed
+     - clock check on runs part-leaf and top-leaf
    * - skew across both levels, flat
-     - 44.9 ps
-     - not measured
-     - 100 ps
-     - clock check on runs part-slvt and top-strip-feed
+     - 43.6 ps
+     - 39.7 ps
+     - 100 ps at SS
+     - clock check on runs part-leaf and top-leaf
    * - ``clk`` pin capacitance
-     - 2.90 fF
-     - 3.40 fF
+     - 2.92 fF
+     - 3.41 fF
      -
-     - views of run top-strip-feed
+     - views of run top-leaf
 
-The flat clock check times the two levels together at SS only. Insertion and
-skew across both levels at FF were not measured.
+The flat clock check runs at SS within ``make signoff``, where the limits
+hold. The FF column comes from the same check run once more with
+``CLOCK_CORNER=fast`` on the same netlists and parasitics (both with the
+late derate).
 
 Scan
 ----
@@ -470,11 +466,14 @@ Scan
 Scan flops are SDFH, whose only output is QN, and each flop inverts. Some
 partition chains also pass inverters between flops. The polarity of a chain
 therefore follows from the netlist, and the scan check lists the inversions
-of each chain. There are no lockup latches, because no chain crosses a
-level. The clock gates take ``scan_en`` as their test enable and pass the
-clock to all flops in shift.
+of each chain. Each level stitches its chains by clock leaf after the clock
+tree is built, so the order of the flops in a chain is that of the final
+netlist, not of the RTL. There are no lockup latches, because no chain
+crosses a level, and the flow repairs hold on the chains at each level. The
+clock gates take ``scan_en`` as their test enable and pass the clock to all
+flops in shift.
 
-.. list-table:: Scan (scan check on runs part-slvt and top-strip-feed)
+.. list-table:: Scan (scan check on runs part-leaf and top-leaf)
    :header-rows: 1
 
    * - item
@@ -494,14 +493,46 @@ clock to all flops in shift.
      - 56,358
    * - shift clock
      - ``clk`` at 10 ns (100 MHz), with ``scan_en`` held high
-   * - shift simulation of all chains
+   * - shift simulation of all chains, final netlists
      - passed, 96 bits compared after each chain had filled
    * - ``scan_en`` in function
      - held low
-   * - ``scan_en`` in shift, timed as an input at the shift clock
-     - not yet measured
    * - memories
      - not covered by scan, no BIST
+
+``scan_en`` is timed in shift as an input of the 10 ns test clock, counted
+from the balancing point like the other ports. The chip has half the test
+period to bring it to the pin.
+
+.. list-table:: ``scan_en`` in shift, at SS unless named
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - input delay at the block pin, max and min
+     - 5.0 and 0 ns
+     - constraints of the top
+   * - setup slack, partitions by their views
+     - +2.367 ns, into ``u_part5``
+     - run top-leaf, sign-off
+   * - from the block pin to the ``scan_en`` pin of ``u_part5``
+     - 1.23 ns through 21 buffers, largest slew 64.5 ps
+     - the same path, in the setup report of that run
+   * - setup slack, flat
+     - +2.341 ns, into an SE pin of ``u_part5``
+     - flat timing of the hand-off
+   * - inside the partition, its pin to its SE pins
+     - 1.20 ns through 13 buffers, largest slew 118 ps
+     - run part-leaf (run record Scan enable timing)
+   * - hold at FF
+     - +8.0 ps at the top and +10.3 ps in the partition, the worst paths of
+       the mode, neither on ``scan_en``
+     - runs top-leaf and part-leaf, sign-off
+   * - fan-out
+     - 6,393 SE pins and 148 clock gates in a partition, 5,214 SE pins, 42
+       clock gates and the eight partition pins at the top
+     - run record Scan enable timing
 
 Reset
 -----
@@ -598,6 +629,9 @@ edges, where they stand.
    * - ``scan_in``, ``scan_out``
      - 500 and 0
      - 500 and 0
+   * - ``scan_en``
+     - 5000 and 0 in shift, held low in function
+     -
 
 The block is closed with a BUFx4 (RVT) driving each input and 10 fF on each
 output, 35 ps of setup and 8 ps of hold uncertainty, and 5% OCV. The
@@ -613,13 +647,27 @@ views are written without the input drivers.
      - hold at FF
      - source
    * - top, partitions by their views
-     - +87.1 ps (``ch11_cmd_ready`` into ``u_part5``)
-     - +4.1 ps (``scan_in[65]`` into ``u_part3``)
-     - run top-strip-feed, sign-off
+     - +44.9 ps (``ch8_cmd_ready`` into ``u_part4``)
+     - +8.0 ps (``scan_in[64]`` into ``u_part3``)
+     - run top-leaf, sign-off
+   * - partition alone
+     - +57.8 ps (inside its scheduler)
+     - +10.3 ps (``ch0_sense_data[9]``)
+     - run part-leaf, sign-off
    * - flat, both levels with extracted parasitics, all eight slots
-     - +45.1 ps (inside a partition's scheduler)
-     - +7.5 ps (scan path in a partition's ingress)
-     - flat timing on runs part-slvt and top-strip-feed
+     - +45.9 ps (the partition's scheduler path in ``u_part3``, ``u_part4``
+       and ``u_part6``)
+     - +13.5 ps (a scan path in a partition's merge lanes)
+     - flat timing of the hand-off on runs part-leaf and top-leaf
+   * - flat, the worst port of any slot
+     - +46.1 ps (``ch0_cmd_ready`` of ``u_part4``)
+     - +20.9 ps (``scan_in[8]`` of ``u_part0``)
+     - the slot table of the hand-off
+
+Shift adds no worse path: in flat timing its worst clocked setup path is
+``scan_en`` (+2.341 ns at 10 ns), and its hold is that of function. The
+per-slot table of the hand-off gives the worst setup and hold slack at the
+spine and channel ports of each of the eight slots.
 
 Risks of the specification
 --------------------------
@@ -643,15 +691,23 @@ the total insertion and skew are in the clock table.
        ``u_part7``
      - 639.6 um
      -
-     - DEF of run top-strip-feed, LEF of run part-slvt
-   * - top pin to the latest partition clock pin (``u_part7``), late at SS
-     - 305.9 ps
+     - DEF of run top-leaf, LEF of run part-leaf
+   * - top pin to the clock pin of ``u_part7``, late at SS
+     - 304.7 ps
      - 330 ps
-     - clock check on runs part-slvt and top-strip-feed
-   * - eight partition clock pins, earliest to latest
-     - 3.7 ps
+     - clock check on runs part-leaf and top-leaf
+   * - top pin to the latest partition clock pin (``u_part2``), late at SS
+     - 306.0 ps
+     - 330 ps
+     - clock check on runs part-leaf and top-leaf
+   * - eight partition clock pins, earliest to latest, at SS and at FF
+     - 2.6 ps and 2.2 ps
      - 20 ps
-     - clock check on runs part-slvt and top-strip-feed
+     - clock check on runs part-leaf and top-leaf
+   * - ``u_part7``'s ports in flat timing, worst setup and hold
+     - +47.3 ps and +24.5 ps
+     - 0
+     - the slot table of the hand-off
 
 Ingress and egress over the block's height
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,9 +716,11 @@ Reports enter at the north end and reach the southern pair (parts 0 and 4)
 through one spine station between rows 1 and 2. Maps of the northern pair
 (parts 3 and 7) travel the full height to the south port. The latency bound
 held with cycles to spare, and egress runs at its rate. The timing of the
-long spine wires is in the slack table.
+long spine wires is in the slack table: in flat timing the worst
+spine-side port of any slot keeps +80.7 ps of setup (``scan_out[1]`` of
+``u_part2``) and +20.9 ps of hold.
 
-.. list-table:: Latency and egress (testbench in the sign-off run of top-strip-feed)
+.. list-table:: Latency and egress (testbench in the sign-off run of top-leaf)
    :header-rows: 1
 
    * - figure
@@ -681,28 +739,37 @@ One netlist in eight slots
 One partition netlist and one set of port budgets serve all eight slots,
 mirrored or not, each with a different clock arrival. Flat timing across
 both levels times all eight slots (see the slack table), and the clock check
-shows how far the slots lie apart.
+shows how far the slots lie apart. The worst port slacks of the eight
+slots lie within 2.6 ps of each other on the channel side (+46.1 to
++48.7 ps of setup), and the one budget set is the partition's sign-off
+constraints, shown by a diff of the files in the hand-off.
 
-.. list-table:: Slot arrivals (clock check on runs part-slvt and top-strip-feed)
+.. list-table:: Slot arrivals (clock check on runs part-leaf and top-leaf)
    :header-rows: 1
 
-   * - figure, late at SS
-     - measured
-     - limit
+   * - figure, late
+     - SS
+     - FF
+     - limit at SS
    * - mean register arrival of each slot
-     - 462.6 to 466.2 ps
+     - 464.6 to 467.3 ps
+     - 338.6 to 340.9 ps
      -
    * - spine registers against the partitions' mean
-     - +9.2 ps
+     - +5.0 ps
+     - -11.5 ps
      - 25 ps
    * - spine SRAMs against the partitions' mean
-     - +23.5 ps
+     - +21.7 ps
+     - +0.7 ps
      - 25 ps
    * - partition clock pin to its latest flop or SRAM
-     - 172.5 ps
+     - 174.0 ps
+     - 129.5 ps
      - 190 ps
    * - skew inside a partition
-     - 29.1 ps
+     - 30.0 ps
+     - 31.0 ps
      - 45 ps
 
 Not checked, or resting on estimates
@@ -710,41 +777,49 @@ Not checked, or resting on estimates
 
 - The kit's SRAM models have typical timing views only, which all corners
   reuse with 10% derates on the SRAM cells. Paths through SRAM pins at SS or
-  FF are estimates.
+  FF are estimates. No port arc of the timing views of either level rests on
+  an SRAM view (``lib/sram_arcs.txt`` of the hand-off).
 - The SRAMs are black boxes with no layout, taken as their LEF pins in DRC
   and LVS. The kit has no LVS deck. LVS traced the metal and vias of the GDS
   to the pins of the cells and extracted no device. The kit has no antenna
   rules either, and antennas were not checked.
 - DRC ran on windows that the sign-off command draws, and the rest of the die
   was not checked (table below). Markers in rules that stock blocks break as
-  well are not judged.
+  well are not judged. The router's own check reports no violation at
+  either level.
 - The bump sites are assumed, and the top's drop rests on them.
-- The static drop counts the SRAMs as the sign-off command does, and neither
-  level has a sign-off drop at its power budget (see Static drop).
+- The partition's static drop counts its SRAMs at the Liberty power of the
+  kit's models plus the specification's figure, and the top's counts the
+  report queue SRAMs the same way. Neither level's drop was analysed with
+  every SRAM at the specification's figure alone.
 - Glitch power is left out, because the activity comes from a simulation
   without cell delays.
-- Insertion and skew across both levels at FF, the input timing of
-  ``scan_en`` in shift, and the time from reset to ``rpt_ready`` were not
-  measured.
+- The time from reset to ``rpt_ready`` was not measured.
+- The LEF and Liberty views were not tried in a chip-level session.
 
 .. list-table:: DRC windows
    :header-rows: 1
 
    * - item
-     - partition (run part-slvt)
-     - top (run top-strip-feed)
+     - partition (run part-leaf)
+     - top (run top-leaf)
    * - windows in the whole sign-off run
      - 44 of 216
      - 392 of 1960
-   * - a second draw of windows (seed 7)
+   * - a second draw of windows (``--seed 7``), on the same layouts
      - passed
-     - passed
+     - not run on these layouts (it passed on the earlier layout
+       top-strip-feed, before the grid was mirrored)
    * - markers in rules that stock blocks break, not judged
-     - 18,730
-     - 145,809
+     - 22,879 in 12 rules
+     - 173,230 in 17 rules
 
 Views
 -----
+
+``make handoff`` builds every view from the final databases into
+``build/handoff``, with a manifest of checksums, and none is committed
+(run record Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -752,12 +827,19 @@ Views
    * - view
      - content
    * - GDS
-     - the top with the eight partitions merged
+     - the partition, and the top with the eight partitions merged in their
+       slots (the file the top's sign-off checked)
    * - LEF
-     - outline, pins and the obstruction
+     - the partition abstract that the top was built with, and the block's:
+       outline, pins and the obstruction
    * - Liberty
-     - SS, TT and FF, with the clock latencies in the port arcs
+     - both levels at SS, TT and FF, each corner written in a session of its
+       own, with the clock latencies in the port arcs
    * - netlists and SPEF
-     - both levels
-
-The flow builds the views under ``build/``, and none is committed.
+     - both levels; the top instantiates ``rdu_part`` eight times
+   * - SDC
+     - each level and mode as signed off, and the constraints the views were
+       written from, one file a corner
+   * - port budgets
+     - the partition's one budget set as an SDC, and the table of the eight
+       slots in flat timing

@@ -3,11 +3,12 @@ Hand-off views
 
 Chip integration takes Twill-RDU as one folder, ``build/handoff``, which
 ``make handoff`` builds from the final databases of both levels. Nothing in
-it is committed. We ran it at commit 0eb1a76, with a clean working tree, on
-the final databases of layouts part-slvt (partition) and top-strip-feed
-(top). The flow's stages were up to date, so no stage ran again. From an
-empty ``build/handoff`` the target took 4 min 21 s of wall time, with every
-timer session on 3 threads, and it passed.
+it is committed. We ran it in a clean clone of commit 744e9f5, with a build
+folder of its own, right after ``make signoff`` in the same clone had built
+layouts part-leaf (partition) and top-leaf (top) from the files of that
+commit and given SIGNOFF PASS at both levels. No flow stage ran again. From
+an empty ``build/handoff`` the target took 2 min 23 s of wall time, with
+every timer session on 3 threads, and it passed.
 
 Contents
 --------
@@ -50,17 +51,20 @@ Contents
        of that stage's inputs and the commit
      - ``scripts/handoff_manifest.py``
 
-The top's GDS is the file that the top's sign-off run checked, and its
-hash equals that of ``build/twill_rdu/final.gds``. The target holds the
-merged top to the top's DEF, and the top's netlist must instantiate
-``rdu_part`` eight times::
+The manifest lists 59 files at commit 744e9f5 with a clean working tree.
+The top's GDS is the file that the top's sign-off run checked: its hash
+(``55e971633bfd4376...``) equals that of ``build/twill_rdu/final.gds``. The
+target holds the merged top to the top's DEF, and the top's netlist must
+instantiate ``rdu_part`` eight times::
 
+  u_part3    (    5.184,   369.984) N   GDS r0   west
   u_part4    (  219.648,     9.984) FN  GDS m90  east
-  rdu_part in build/handoff/gds/twill_rdu.gds equals build/handoff/gds/rdu_part.gds: 181 cells, 328773 shapes in the cells themselves
+  rdu_part in build/handoff/gds/twill_rdu.gds equals build/handoff/gds/rdu_part.gds: 191 cells, 339846 shapes in the cells themselves
   GDS PASS: 8 slots of rdu_part as the DEF places them
 
 ``doc/images/twill_rdu_gds.png`` is drawn from the hand-off GDS of this run
-(``make images``).
+(``make images`` in the same clone). All five pictures in ``doc/images``
+came out byte for byte equal to the committed ones.
 
 Parasitics
 ----------
@@ -80,17 +84,18 @@ for each mode, and ``constraints/LEVEL_views.sdc`` for the views, from
 ``constraints/`` as they stand. A port delay counts from the register
 nearest the mean clock arrival at the time the constraints are read, and the
 written file names that register as ``-reference_pin``. That register
-changes with the corner (``u_ingress.g_tag_die[26].g_tag_slot[2].slot_tag[8]``
-at SS and ``u_ingress.g_tag_die[17].g_tag_slot[0].slot_tag[1]`` at FF in the
-partition's ``func``), so every corner has its own file. The mode files are
-read as sign-off reads them, parasitics first. The view files are read as
-the final views were written, constraints first.
+changes with the corner (``u_ingress.g_tag_die[26].g_tag_slot[2].slot_tag[15]``
+at SS and ``u_formatter.g_channel[0].u_backlog.g_entry[0].value[44]`` at FF
+in the partition's ``func``), so every corner has its own file. The mode
+files are read as sign-off reads them, parasitics first. The view files are
+read as the final views were written, constraints first.
 
 Each file is then read alone in a fresh session, and what the timer holds
 must be what it held when the file was written. All 18 constraint files
 passed, for example::
 
-  sdc/twill_rdu_func_slow.sdc read alone: the same 7352 statements as when it was written
+  sdc/twill_rdu_func_slow.sdc read alone: the same 7354 statements as when it was written
+  sdc/rdu_part_shift_fast.sdc read alone: the same 1749 statements as when it was written
 
 Port budgets
 ------------
@@ -98,24 +103,27 @@ Port budgets
 The partition is closed to one budget set in every slot. The files
 ``budgets/rdu_part_MODE_CORNER.sdc`` hold the clock and port delays of the
 partition's sign-off constraints: 667 ps and 0 on the spine side, 495 ps
-and -35 ps on both channels, as the budget note derives them. The target
-shows by two diffs, and fails on either, that they are the same ones:
+and -35 ps on both channels, as the budget note derives them, and in
+``shift`` 6.0 ns and 0 on ``scan_en``. The target shows by two diffs, and
+fails on either, that they are the same ones:
 
-- each budget file, read alone, gives the timer the same 1,156 clock and port
+- each budget file, read alone, gives the timer the same 1,158 clock and port
   delays as the partition's sign-off constraints,
-- its delays equal the 1,154 port limits of ``signoff/rdu_part.toml``.
+- its delays equal the port limits of ``signoff/rdu_part.toml``: 1,154 in
+  ``func``, where ``scan_en`` is held by case analysis and has no budget, and
+  1,156 in ``shift``.
 
 ::
 
-  budgets/rdu_part_func_slow.sdc read alone: the same 1156 clock and port delays as the sign-off constraints
+  budgets/rdu_part_func_slow.sdc read alone: the same 1158 clock and port delays as the sign-off constraints
+  budgets/rdu_part_shift_fast.sdc read alone: the same 1158 clock and port delays as the sign-off constraints
   build/handoff/budgets/rdu_part_func_slow.sdc: the 1154 port limits of signoff/rdu_part.toml
+  build/handoff/budgets/rdu_part_shift_slow.sdc: the 1156 port limits of signoff/rdu_part.toml
 
-In a trial before the recorded run, one delay changed by hand in a budget
-file failed the first diff, and one limit changed in a copy of the
-configuration made the two tables of the second differ. A port that gets a
-delay in the constraints but no limit in ``signoff/rdu_part.toml`` fails the
-second diff too, as ``scan_en`` would in ``shift`` once it is timed there
-with no entry of its own.
+In a trial on earlier layouts, one delay changed by hand in a budget file
+failed the first diff, and one limit changed in a copy of the configuration
+made the two tables of the second differ. That trial was not repeated on
+these layouts.
 
 Flat timing
 -----------
@@ -137,34 +145,42 @@ the top's own sign-off takes the spine's registers.
      - hold at FF
      - failing endpoints
    * - func
-     - +45.1
-     - +241.2
-     - +20.3
-     - +7.5
+     - +45.9
+     - +214.3
+     - +24.2
+     - +13.5
      - 0
    * - shift
-     - +970.5
-     - +1020.2
-     - +20.3
-     - +7.5
+     - +999.6 (``rst_n``); +2,340.6 clocked
+     - +1,037.7
+     - +24.2
+     - +13.5
      - 0
 
 TNS is 0 in every session, no endpoint is unconstrained and every loaded
-net has parasitics. TT adds nothing new: its setup and hold slacks lie
-between those of SS and FF, and its worst hold path is the same as at FF.
+net has parasitics. Setup at FF (+293.9 ps in ``func``, +1,057.3 ps in
+``shift``) and hold at SS (+40.2 ps in both) are given as WNS and TNS only.
+TT adds nothing new: its setup and hold slacks lie between those of SS and
+FF.
 
 - Setup at SS binds inside the scheduler of ``u_part3``, ``u_part4`` and
-  ``u_part6`` (``hold_valid[0]`` to ``g_die[25].u_slots.state[4]``,
-  +45.1 ps). The ``rst_n`` bound is a group of its own (+970.5 ps).
-- In ``shift`` the worst clocked setup path is the same scheduler path,
-  +8,934.1 ps at 10 ns.
+  ``u_part6`` (``u_formatter.credit_two[0]`` to
+  ``u_scheduler.g_die[31].u_slots.state[6]``, +45.9 ps), the same path as in
+  the partition's own sign-off (+57.8 ps). The ``rst_n`` bound is a group of
+  its own (+999.6 ps at SS).
+- At TT the worst setup paths are ``egr_ready`` into the egress port
+  register (+214.3 ps).
+- In ``shift`` the worst clocked setup path is ``scan_en`` into an SE pin
+  of ``u_part5`` (+2,340.6 ps at 10 ns); ``scan_en`` has 5.0 ns of input
+  delay there.
 - Hold at FF binds on scan inputs inside the partitions
-  (``g_tag_slot[3].slot_tag[11]`` to the SI pin of ``slot_tag[6]``, +7.5 ps)
-  in both modes.
+  (``g_merge[0].u_merge.lanes[26]`` to the SI pin of ``lanes[63]``,
+  +13.5 ps) in both modes; at TT on ``u_egress.egr_die[2]`` to the SI pin of
+  ``egr_tag[3]`` (+24.2 ps).
 - No worst path starts or ends at an SRAM.
 
-The figures at SS and FF equal those that ``make check-flat`` gave on the
-same layouts (record of run top-strip-feed).
+The figures equal those that ``make check-flat`` gave in the same clone
+within ``make signoff``.
 
 .. list-table:: Partition slots in ``func``, slack in ps (``runs/handoff/slots.txt``)
    :header-rows: 1
@@ -175,39 +191,42 @@ same layouts (record of run top-strip-feed).
      - clk pin at FF, early
      - hold, spine / channel
    * - u_part0 (west)
-     - 303.2
-     - +153.8 / +90.7
-     - 198.1
-     - +21.5 / +32.3
+     - 303.9
+     - +134.5 / +46.8
+     - 198.8
+     - +20.9 / +43.2
    * - u_part3 (west)
-     - 305.6
-     - +133.4 / +93.0
-     - 199.5
-     - +15.2 / +30.9
+     - 304.5
+     - +133.2 / +47.5
+     - 199.2
+     - +22.2 / +42.8
    * - u_part4 (east)
-     - 302.8
-     - +151.5 / +90.0
-     - 197.7
-     - +20.5 / +33.0
+     - 303.4
+     - +157.2 / +46.1
+     - 198.4
+     - +24.0 / +43.8
    * - u_part7 (east)
-     - 305.9
-     - +124.0 / +93.1
-     - 199.7
-     - +17.1 / +30.7
+     - 304.7
+     - +152.1 / +47.3
+     - 199.4
+     - +24.5 / +42.6
    * - all eight
-     - 302.2 to 305.9
-     - +107.4 / +89.8 at least
-     - 197.4 to 199.7
-     - +15.2 / +30.7 at least
+     - 303.4 to 306.0
+     - +80.7 / +46.1 at least
+     - 198.4 to 200.3
+     - +20.9 / +41.3 at least
 
-The eight clock pins lie within 3.7 ps at SS. The worst channel setup is
-``ch1_cmd_ready`` in every slot (+89.8 to +93.1 ps). The budget note asks a
-channel path to keep 22 ps of setup slack inside the partition, and the real
-paths keep +89.8 ps or more in all eight slots. The worst spine-side hold is
-``u_part3/scan_in[9]`` (+15.2 ps), on the path from the top's
-``scan_in[65]``, which the top's sign-off run, with the partitions by their
-views, reads at +4.1 ps. In ``shift`` the hold table is the same and every setup
-slack is above 8.9 ns.
+The eight clock pins lie within 2.6 ps at SS. The worst channel setup is
+``ch0_cmd_ready`` in every slot (+46.1 to +48.7 ps), the path that binds the
+top's own sign-off (``ch8_cmd_ready`` into ``u_part4``, +44.9 ps). The budget
+note asks a channel path to keep 22 ps of setup slack inside the partition,
+and the real paths keep +46.1 ps or more in all eight slots. The worst
+spine-side setup is ``scan_out[1]`` of ``u_part2`` (+80.7 ps). The worst
+spine-side hold is ``u_part0/scan_in[8]`` (+20.9 ps), where the top's
+sign-off run, with the partitions by their views, reads ``scan_in[64]``
+into ``u_part3/scan_in[8]`` at +8.0 ps. In ``shift`` the hold table is the
+same, and every setup slack is above 2.3 ns (``scan_en``) and above 8.9 ns
+on the other ports.
 
 Liberty and the SRAM models
 ---------------------------
@@ -215,10 +234,10 @@ Liberty and the SRAM models
 The kit's SRAMs have one typical Liberty view, derated by 10% each way at
 every corner. ``lib/sram_arcs.txt`` lists the arcs of the timing views whose
 worst path starts or ends at an SRAM, or crosses a partition pin whose own
-arc does. None of the 1,082 port arcs of the partition and 4,887 of the top
-(setup and hold sides counted apart) does, at any corner, so the views hold no estimate of that kind. The SRAM
-paths inside each level, and so the flat figures, still rest on the typical
-views.
+arc does. None of the 1,083 port arcs of the partition and 4,888 of the top
+(setup and hold sides counted apart) does, at any corner, so the views hold
+no estimate of that kind. The SRAM paths inside each level, and so the flat
+figures, still rest on the typical views.
 
 Run times
 ---------
@@ -228,20 +247,18 @@ Run times
 
    * - run of ``make handoff``
      - wall time
-   * - from an empty ``build/handoff``
-     - 4 min 21 s
-   * - again, with nothing changed (the manifest is always rewritten)
+   * - from an empty ``build/handoff``, clean clone of commit 744e9f5
+     - 2 min 23 s
+   * - earlier trial, nothing changed (the manifest is always rewritten)
      - 14 s
-   * - after the partition's FF Liberty view was touched
+   * - earlier trial, after the partition's FF Liberty view was touched
      - 1 min 31 s (the top's nine constraint files and their read-back)
 
 Not checked
 -----------
 
-- The block is not signed off. The top ends SIGNOFF OPEN on its static
-  drop, and the hand-off is built from those layouts as they are.
-- DRC and LVS of the merged GDS were not run again. They are the top's
-  sign-off run's.
+- DRC and LVS of the merged GDS were not run again by the target. They are
+  the top's sign-off run's, on the same file.
 - The LEF abstracts and Liberty views were not compared with the GDS or with
   flat timing, and no chip-level session was run on them.
 - The budget diff against ``signoff/rdu_part.toml`` asks for equality,
@@ -249,5 +266,3 @@ Not checked
 - The flow's SPEF was not compared with the one that sign-off extracts.
 - The worst paths are listed for setup at SS and TT and hold at TT and FF.
   Setup at FF and hold at SS are given only as WNS and TNS.
-- The run was made in a build folder that held the final databases, not in
-  a clean clone.

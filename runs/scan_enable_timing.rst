@@ -70,12 +70,12 @@ Results
      - +2.341 ns, into the same flop of ``u_part5``
    * - delay from the pin to the SE pin at SS
      - 1.20 ns, 13 buffers
-     - not read in this run
+     - 1.23 ns to the ``scan_en`` pin of ``u_part5``, 21 buffers (see below)
      - 2.47 ns from the block pin, 22 buffers in the spine and 13 in the
        partition
    * - largest slew on the path at SS
      - 118 ps
-     - not read in this run
+     - 64.5 ps (see below)
      -
    * - hold at FF, worst of the mode
      - +10.3 ps (a channel input, as in ``func``)
@@ -86,3 +86,11 @@ The tree reaches 6,393 SE pins and 148 clock gates in a partition through
 301 buffers, and 5,214 SE pins, 42 clock gates and the eight partition pins
 at the top through 731. Slew, capacitance and fanout pass in both modes at
 both levels (sign-off ``electrical``).
+
+The top's delay and slew were not read in the recorded run of top-leaf. They
+were read later from the worst ``shift`` setup path at SS of the top's
+sign-off run within ``make signoff`` in a clean clone of commit 744e9f5,
+which rebuilt the same layout (setup +2.3669 ns, as recorded): the port's
+input delay ends at 5.4762 ns, and the path reaches ``u_part5/scan_en`` at
+6.7060 ns through 21 buffers, the largest slew on it 64.5 ps. The view's
+setup time at that pin, 1.160 ns, holds the partition's own tree.
