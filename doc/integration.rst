@@ -807,9 +807,8 @@ Not checked, or resting on estimates
      - 44 of 216
      - 392 of 1960
    * - a second draw of windows (``--seed 7``), on the same layouts
-     - passed
-     - not run on these layouts (it passed on the earlier layout
-       top-strip-feed, before the grid was mirrored)
+     - passed (44 windows)
+     - passed (392 windows, 17 min 15 s at ``-j 14``, after the release run)
    * - markers in rules that stock blocks break, not judged
      - 22,879 in 12 rules
      - 173,230 in 17 rules

@@ -314,6 +314,8 @@ with their full outline). The records:
 - ``spine_sram_clock.rst``: the report queue SRAMs' clock arrival against
   the partitions' register mean (top-slvt, top-strip-feed, top-leaf).
 - ``handoff.rst``: the hand-off views and flat timing of the final layouts.
+- ``release_1.0.rst``: the release run of 1.0 from a clean clone (part-leaf,
+  top-leaf), its verdicts and the README's figures against it.
 
 Stage times
 -----------
