@@ -131,11 +131,12 @@ ci-flow: place-rdu_part check-floorplan-rdu_part
 
 CI_CORES ?= 14
 
-# CI places the partition only, so the top's early check reads its synthesized netlist.
-ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v
+# CI places the partition only, so the top's early check reads its synthesized netlist. The function checks
+# run on the released design, release 1.1, whose sources are release 1.0's with the ECO patch applied.
+ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v eco-source
 	signoff run signoff/twill_rdu.toml --early $(BUILD)/twill_rdu/synth.v
-	signoff run signoff/rdu_part.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
-	signoff run signoff/twill_rdu.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
+	signoff run signoff/rdu_part-eco.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
+	signoff run signoff/twill_rdu-eco.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
 
 # GDS
 # The SRAM models of the kit have no layout, so their cells stay empty in the GDS.
@@ -155,12 +156,28 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	echo "$* gds $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/logs/gds.time
 
 # SIGN-OFF
-# Every level to GDS and its views, the sign-off command on each level, then the project's own checks on
-# the final netlists. Each step runs even when one before it fails, and the target fails if any did.
+# make signoff signs off release 1.1: both levels of release 1.0 to GDS and views, the ECO on the routed
+# partition, the sign-off command on the ECO configurations of both levels, then the project's own checks
+# on the patched partition inside release 1.0's top. make signoff-1.0 does the same for release 1.0's own
+# configurations and netlists. Each step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat
 SIGNOFF_CORES ?= 8
+ECO_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco PART_BUILD=$(ECO_PART) \
+  PARTITION_LEF=$(ECO_PART)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco_timing FOUR_STATE_RTL="$(ECO_TOP_RTL)" \
+  FOUR_STATE_NETLISTS="$(BUILD)/twill_rdu/synth.v $(ECO_PART)/final.v"
 
-signoff: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
+signoff: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu eco
+	@status=0; \
+	signoff run signoff/rdu_part-eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/twill_rdu-eco.toml -j $(SIGNOFF_CORES) || status=1; \
+	rm -rf $(BUILD)/eco_timing; \
+	$(MAKE) --no-print-directory timing-inputs $(ECO_CHECKS) > /dev/null || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+signoff-1.0: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
 	@status=0; \
 	signoff run signoff/rdu_part.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/twill_rdu.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -168,6 +185,7 @@ signoff: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef || status=1; \
 	done; \
 	exit $$status
+.PHONY: signoff-1.0
 
 # PICTURES
 images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png doc/images/rdu_part_routed.png \
@@ -191,3 +209,5 @@ include tools/tools.mk
 -include model/model.mk tb/bench.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
+include tools/eco.mk

@@ -22,13 +22,14 @@ SPINE_MATCH_BUDGET := 25       # ps, spine registers and SRAMs against the parti
 # read the routed netlists, their extracted parasitics and their DEF, from TIMING_DIR. For a trial before
 # routing, TIMING_SOURCE=estimated takes each level's database of ESTIMATED_STAGE_LEVEL with parasitics
 # estimated from its placement.
-CHECK_BUILD := $(BUILD)/checks
+CHECK_BUILD ?= $(BUILD)/checks
+PART_BUILD ?= $(BUILD)/rdu_part
 CHECK_STAGE ?= 3_place
-PARTITION_LEF ?= $(BUILD)/rdu_part/3_place.lef
+PARTITION_LEF ?= $(PART_BUILD)/3_place.lef
 TIMING_SOURCE ?= routed
 ROUTED_STAGE ?= final
 TIMING_DIR ?= $(BUILD)
-FOUR_STATE_NETLISTS ?= $(BUILD)/twill_rdu/synth.v $(BUILD)/rdu_part/synth.v
+FOUR_STATE_NETLISTS ?= $(BUILD)/twill_rdu/synth.v $(PART_BUILD)/synth.v
 
 ESTIMATED_STAGE_rdu_part ?= 3_place
 ESTIMATED_STAGE_twill_rdu ?= 3_place
@@ -52,7 +53,7 @@ TIMING_CORNERS ?= $(FLAT_CORNERS)
 
 CHECK_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
 SRAM_MODELS := $(wildcard macros/*.sv)
-FOUR_STATE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/twill_rdu.json"))["files"]))')
+FOUR_STATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/twill_rdu.json"))["files"]))')
 
 include tools/checks.mk
 
@@ -75,8 +76,8 @@ $(CHECK_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) "$(sort $(VT_LIST) SL)" $@ > $(@D)/cell_models.log
 
 # SCAN SHIFT
-SCAN_NETLISTS_rdu_part = $(BUILD)/rdu_part/$(CHECK_STAGE).v
-SCAN_NETLISTS_twill_rdu = $(BUILD)/twill_rdu/$(CHECK_STAGE).v $(BUILD)/rdu_part/$(CHECK_STAGE).v
+SCAN_NETLISTS_rdu_part = $(PART_BUILD)/$(CHECK_STAGE).v
+SCAN_NETLISTS_twill_rdu = $(BUILD)/twill_rdu/$(CHECK_STAGE).v $(PART_BUILD)/$(CHECK_STAGE).v
 
 # $(call scan_shift,TOP,NETLISTS,FOLDER)
 scan_shift = mkdir -p $(3) && \
@@ -107,9 +108,9 @@ check-four-state: $(CHECK_CELLS) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLISTS) tests/
 	@$(call four_state,netlist,$(FOUR_STATE_NETLISTS))
 
 # THRESHOLD VOLTAGES AND CHANNELS
-check-vt: $(BUILD)/rdu_part/$(CHECK_STAGE).v $(BUILD)/twill_rdu/$(CHECK_STAGE).v $(BUILD)/twill_rdu/$(CHECK_STAGE).def \
+check-vt: $(PART_BUILD)/$(CHECK_STAGE).v $(BUILD)/twill_rdu/$(CHECK_STAGE).v $(BUILD)/twill_rdu/$(CHECK_STAGE).def \
     $(PARTITION_LEF) scripts/check_vt.py scripts/check_channels.py
-	@python3 scripts/check_vt.py --top rdu_part --netlist $(BUILD)/rdu_part/$(CHECK_STAGE).v --limit $(SLVT_LIMIT)
+	@python3 scripts/check_vt.py --top rdu_part --netlist $(PART_BUILD)/$(CHECK_STAGE).v --limit $(SLVT_LIMIT)
 	@python3 scripts/check_vt.py --top twill_rdu --netlist $(BUILD)/twill_rdu/$(CHECK_STAGE).v --limit $(SLVT_LIMIT)
 	@python3 scripts/check_channels.py --def $(BUILD)/twill_rdu/$(CHECK_STAGE).def --lef $(PARTITION_LEF) \
 	  --block rdu_part --limit $(CHANNEL_LIMIT)
@@ -141,8 +142,9 @@ endif
 timing-inputs:
 	@[ "$(TIMING_DIR)" != "$(BUILD)" ] || { echo "set TIMING_DIR to a folder of its own"; exit 1; }
 	@for level in rdu_part twill_rdu; do \
+	  source=$(BUILD)/$$level; [ $$level = rdu_part ] && source=$(PART_BUILD); \
 	  mkdir -p $(TIMING_DIR)/$$level && \
-	  for file in $(COPIED_LEVEL_FILES); do cp -p $(BUILD)/$$level/$$file $(TIMING_DIR)/$$level/ || exit 1; done; \
+	  for file in $(COPIED_LEVEL_FILES); do cp -p $$source/$$file $(TIMING_DIR)/$$level/ || exit 1; done; \
 	done
 	@cd $(TIMING_DIR) && sha256sum $(foreach level,rdu_part twill_rdu,$(addprefix $(level)/,$(COPIED_LEVEL_FILES))) \
 	  | tee SHA256SUMS
@@ -217,6 +219,7 @@ bump-points: $(BUMP_DB) scripts/bump_points.tcl
 	@$(call bump_points,$<,0,$(BUMP_BUILD)/bump_points.log) && \
 	  sed -n '/^\[power\]/,/^$$/p' $(BUMP_BUILD)/bump_points.log | sed '/^$$/d' > $(BUMP_BUILD)/bump_points.toml
 	@python3 scripts/splice_power.py signoff/twill_rdu.toml $(BUMP_BUILD)/bump_points.toml
+	@python3 scripts/splice_power.py signoff/twill_rdu-eco.toml $(BUMP_BUILD)/bump_points.toml
 
 # BAD INPUTS
 # Each target passes only when its check fails on a broken copy, for the reason that the copy was made to
@@ -229,10 +232,10 @@ CHECK_CASES := $(CHECK_BUILD)/cases
 
 check-bad: check-bad-scan check-bad-four-state check-bad-vt check-bad-clock check-bad-flat check-bad-bump-points
 
-check-bad-scan: $(CHECK_CELLS) $(BUILD)/rdu_part/$(CHECK_STAGE).v tests/cases/scan_enable_cut.json tests/cases/scan_swap.json
+check-bad-scan: $(CHECK_CELLS) $(PART_BUILD)/$(CHECK_STAGE).v tests/cases/scan_enable_cut.json tests/cases/scan_swap.json
 	@mkdir -p $(CHECK_CASES)
 	@for case in scan_enable_cut scan_swap; do \
-	  python3 scripts/scan_chains.py break --top rdu_part --netlist $(BUILD)/rdu_part/$(CHECK_STAGE).v \
+	  python3 scripts/scan_chains.py break --top rdu_part --netlist $(PART_BUILD)/$(CHECK_STAGE).v \
 	    --case tests/cases/$$case.json --out $(CHECK_CASES)/$$case.v || exit 1; \
 	  $(call must_fail,$(call scan_shift,rdu_part,$(CHECK_CASES)/$$case.v,$(CHECK_CASES)/$$case),$(CHECK_CASES)/$$case.log,SCAN FAIL); \
 	done

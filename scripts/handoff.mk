@@ -1,4 +1,26 @@
+# RELEASE
+# make handoff writes release 1.1: the patched partition and release 1.0's top, with the views that the
+# ECO wrote. HANDOFF_RELEASE=1.0 writes release 1.0's layouts into a folder of their own.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF := $(BUILD)/handoff_1.0
+LEVEL_DIR_rdu_part := $(BUILD)/rdu_part
+LEVEL_DIR_twill_rdu := $(BUILD)/twill_rdu
+HANDOFF_CONFIG_rdu_part := signoff/rdu_part.toml
+HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu.toml
+HANDOFF_STAMPS := $(BUILD)
+else
 HANDOFF := $(BUILD)/handoff
+LEVEL_DIR_rdu_part := $(BUILD)/rdu_part_eco
+LEVEL_DIR_twill_rdu := $(BUILD)/twill_rdu_eco
+HANDOFF_CONFIG_rdu_part := signoff/rdu_part-eco.toml
+HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu-eco.toml
+# The ECO's stages keep stamps of other names, so the manifest gives no input hashes for release 1.1.
+HANDOFF_STAMPS := $(BUILD)/no_stamps
+endif
+HANDOFF_BLOCK_LIBS_rdu_part :=
+HANDOFF_BLOCK_LIBS_twill_rdu := $(LEVEL_DIR_rdu_part)/views/rdu_part_slow.lib
+
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typical fast
 
@@ -6,14 +28,14 @@ HANDOFF_CORNERS := slow typical fast
 
 # MODES
 # The modes and constraint files that each level's sign-off configuration names.
-signoff_modes = $(shell python3 scripts/handoff_sdc.py modes signoff/$(1).toml)
-signoff_mode_files = $(shell python3 scripts/handoff_sdc.py files signoff/$(1).toml $(2))
+signoff_modes = $(shell python3 scripts/handoff_sdc.py modes $(HANDOFF_CONFIG_$(1)))
+signoff_mode_files = $(shell python3 scripts/handoff_sdc.py files $(HANDOFF_CONFIG_$(1)) $(2))
 $(foreach level,$(LEVELS),$(eval HANDOFF_MODES_$(level) := $(call signoff_modes,$(level))))
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES_$(level)),\
   $(eval HANDOFF_SDC_$(level)_$(mode) := $(call signoff_mode_files,$(level),$(mode)))))
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-$(foreach level,$(LEVELS),$(if $(strip $(HANDOFF_MODES_$(level))),,$(error signoff/$(level).toml names no mode)))
+$(foreach level,$(LEVELS),$(if $(strip $(HANDOFF_MODES_$(level))),,$(error $(HANDOFF_CONFIG_$(level)) names no mode)))
 endif
 
 # COPIES
@@ -25,12 +47,12 @@ $(1): $(2)
 	cp -p $$< $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/gds/$(level).gds,$(BUILD)/$(level)/final.gds)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/lef/$(level).lef,$(BUILD)/$(level)/views/$(level).lef)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/spef/$(level).spef,$(BUILD)/$(level)/final.spef)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/gds/$(level).gds,$(LEVEL_DIR_$(level))/final.gds)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/lef/$(level).lef,$(LEVEL_DIR_$(level))/views/$(level).lef)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/spef/$(level).spef,$(LEVEL_DIR_$(level))/final.spef)))
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_copy,$(HANDOFF)/lib/$(level)_$(corner).lib,$(BUILD)/$(level)/views/$(level)_$(corner).lib))))
-$(eval $(call handoff_copy,$(HANDOFF)/netlist/rdu_part.v,$(BUILD)/rdu_part/final.v))
+  $(eval $(call handoff_copy,$(HANDOFF)/lib/$(level)_$(corner).lib,$(LEVEL_DIR_$(level))/views/$(level)_$(corner).lib))))
+$(eval $(call handoff_copy,$(HANDOFF)/netlist/rdu_part.v,$(LEVEL_DIR_rdu_part)/final.v))
 
 # The final views write one Liberty file a corner beside the abstract.
 $(foreach level,$(LEVELS),$(foreach corner,typical fast,\
@@ -38,7 +60,7 @@ $(foreach level,$(LEVELS),$(foreach corner,typical fast,\
 $(BUILD)/twill_rdu/views/twill_rdu_slow.lib: $(BUILD)/twill_rdu/views/twill_rdu.lef ;
 
 HANDOFF_FILES += $(HANDOFF)/netlist/twill_rdu.v
-$(HANDOFF)/netlist/twill_rdu.v: $(BUILD)/twill_rdu/final.v
+$(HANDOFF)/netlist/twill_rdu.v: $(LEVEL_DIR_twill_rdu)/final.v
 	@mkdir -p $(@D)
 	@count=$$(grep -cE '^ *rdu_part +u_part[0-7] ' $<); \
 	  [ $$count -eq 8 ] || { echo "$< instantiates rdu_part $$count times, not eight"; exit 1; }
@@ -46,11 +68,11 @@ $(HANDOFF)/netlist/twill_rdu.v: $(BUILD)/twill_rdu/final.v
 
 # GDS SLOTS
 # The top's GDS must hold the partition's own GDS in every slot, placed and mirrored as the top's DEF has it.
-$(HANDOFF_WORK)/placement.tsv: $(HANDOFF)/gds/twill_rdu.gds $(HANDOFF)/gds/rdu_part.gds $(BUILD)/twill_rdu/final.def \
+$(HANDOFF_WORK)/placement.tsv: $(HANDOFF)/gds/twill_rdu.gds $(HANDOFF)/gds/rdu_part.gds $(LEVEL_DIR_twill_rdu)/final.def \
     scripts/handoff_gds.py
 	@mkdir -p $(@D)
 	@klayout -zz -r scripts/handoff_gds.py -rd top_gds=$(HANDOFF)/gds/twill_rdu.gds -rd part_gds=$(HANDOFF)/gds/rdu_part.gds \
-	  -rd top_def=$(BUILD)/twill_rdu/final.def -rd cell_name=rdu_part -rd placement_file=$@ \
+	  -rd top_def=$(LEVEL_DIR_twill_rdu)/final.def -rd cell_name=rdu_part -rd placement_file=$@ \
 	  > $(HANDOFF_WORK)/gds.log 2>&1 || { tail -3 $(HANDOFF_WORK)/gds.log; rm -f $@; exit 1; }
 	@grep -E '^GDS (PASS|FAIL)' $(HANDOFF_WORK)/gds.log
 
@@ -58,11 +80,11 @@ $(HANDOFF_WORK)/placement.tsv: $(HANDOFF)/gds/twill_rdu.gds $(HANDOFF)/gds/rdu_p
 # The timer writes each set of constraints as one plain SDC, in a session of one corner as sign-off reads it.
 # Every port delay counts from the register nearest the mean clock arrival, and that register can change
 # with the corner, so each corner has its own file.
-HANDOFF_BLOCK_VIEWS_twill_rdu := $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rdu_part/views/rdu_part_$(corner).lib)
+HANDOFF_BLOCK_VIEWS_twill_rdu := $(foreach corner,$(HANDOFF_CORNERS),$(LEVEL_DIR_rdu_part)/views/rdu_part_$(corner).lib)
 HANDOFF_PARTITION_ARCS_twill_rdu = PART_SRAM_ARCS=$(HANDOFF_WORK)/sdc/rdu_part_views_$(1)_arcs.tsv PART_CELL=rdu_part
 
 # $(call sdc_session,LEVEL,CORNER,SDC_FILES,ORDER,OUTPUT,OTHER_SETTINGS)
-sdc_session = $(call level_env,$(1)) BLOCK_LIBS="$(FINAL_BLOCK_LIBS_$(1))" CORNERS=$(2) MODE_SDC="$(3)" \
+sdc_session = $(call level_env,$(1)) RESULTS_DIR=$(LEVEL_DIR_$(1)) BLOCK_LIBS="$(HANDOFF_BLOCK_LIBS_$(1))" CORNERS=$(2) MODE_SDC="$(3)" \
   SDC_ORDER=$(4) SDC_OUT=$(5) $(6) $(call check_timer,scripts/handoff_sdc.tcl,$(5:.sdc=.log)) \
   || { tail -5 $(5:.sdc=.log); exit 1; }; \
   if grep -E '\[(WARNING|ERROR) ($(PNR_STOP_MESSAGES))\]' $(5:.sdc=.log); then \
@@ -70,20 +92,20 @@ sdc_session = $(call level_env,$(1)) BLOCK_LIBS="$(FINAL_BLOCK_LIBS_$(1))" CORNE
 
 define handoff_mode_sdc
 HANDOFF_FILES += $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc
-$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(HANDOFF_BLOCK_VIEWS_$(1)) \
-    $(HANDOFF_SDC_$(1)_$(2)) $(SDC_SOURCES) signoff/$(1).toml scripts/handoff_sdc.tcl
+$(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc: $(LEVEL_DIR_$(1))/final.odb $(LEVEL_DIR_$(1))/final.spef $(HANDOFF_BLOCK_VIEWS_$(1)) \
+    $(HANDOFF_SDC_$(1)_$(2)) $(SDC_SOURCES) $(HANDOFF_CONFIG_$(1)) scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	@echo "$(1) $(2) constraints at $(3)"
 	@$$(call sdc_session,$(1),$(3),$(HANDOFF_SDC_$(1)_$(2)),signoff,$$@,PORT_LIST=$$(@:.sdc=.ports))
 $(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2)_$(3).sdc scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
 	@python3 scripts/handoff_sdc.py finish $$< $$@ \
-	  --note "$(1), mode $(2), $(3) corner: $(HANDOFF_SDC_$(1)_$(2)) as signoff/$(1).toml names them, read on the final layout."
+	  --note "$(1), mode $(2), $(3) corner: $(HANDOFF_SDC_$(1)_$(2)) as $(HANDOFF_CONFIG_$(1)) names them, read on the final layout."
 endef
 
 define handoff_view_sdc
 HANDOFF_FILES += $(HANDOFF)/sdc/$(1)_views_$(2).sdc
-$(HANDOFF_WORK)/sdc/$(1)_views_$(2).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(HANDOFF_BLOCK_VIEWS_$(1)) \
+$(HANDOFF_WORK)/sdc/$(1)_views_$(2).sdc: $(LEVEL_DIR_$(1))/final.odb $(LEVEL_DIR_$(1))/final.spef $(HANDOFF_BLOCK_VIEWS_$(1)) \
     $(VIEW_SDC_$(1)) $(SDC_SOURCES) scripts/handoff_sdc.tcl scripts/handoff_sram_arcs.tcl \
     $(if $(HANDOFF_PARTITION_ARCS_$(1)),$(HANDOFF_WORK)/sdc/rdu_part_views_$(2)_arcs.tsv)
 	@mkdir -p $$(@D)
@@ -118,14 +140,14 @@ $(HANDOFF)/budgets/rdu_part_$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/rdu_part_$(1)_$(2
 	@python3 scripts/handoff_sdc.py budgets $$< $$@ \
 	  --note "Port budgets of rdu_part, mode $(1), $(2) corner: the clock and port delays of $(HANDOFF_SDC_rdu_part_$(1)), read on the final layout."
 $(HANDOFF_WORK)/budgets/rdu_part_$(1)_$(2).same: $(HANDOFF)/budgets/rdu_part_$(1)_$(2).sdc $(HANDOFF)/sdc/rdu_part_$(1)_$(2).sdc \
-    signoff/rdu_part.toml scripts/handoff_sdc.py
+    $(HANDOFF_CONFIG_rdu_part) scripts/handoff_sdc.py
 	@mkdir -p $$(@D)
-	@python3 scripts/handoff_sdc.py compare-signoff --config signoff/rdu_part.toml --mode $(1) \
+	@python3 scripts/handoff_sdc.py compare-signoff --config $(HANDOFF_CONFIG_rdu_part) --mode $(1) \
 	  --ports $(HANDOFF_WORK)/sdc/rdu_part_$(1)_$(2).ports --sdc $$< --held $(HANDOFF)/sdc/rdu_part_$(1)_$(2).sdc \
 	  --configured $$(@:.same=.configured) --constrained $$(@:.same=.constrained)
 	@diff -u $$(@:.same=.configured) $$(@:.same=.constrained) > $$(@:.same=.diff) \
-	  || { head -20 $$(@:.same=.diff); echo "$$<: other budgets than signoff/rdu_part.toml gives"; exit 1; }
-	@echo "$$<: the $$$$(grep -c . $$(@:.same=.configured)) port limits of signoff/rdu_part.toml" | tee $$@
+	  || { head -20 $$(@:.same=.diff); echo "$$<: other budgets than $(HANDOFF_CONFIG_rdu_part) gives"; exit 1; }
+	@echo "$$<: the $$$$(grep -c . $$(@:.same=.configured)) port limits of $(HANDOFF_CONFIG_rdu_part)" | tee $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES_rdu_part),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_budgets,$(mode),$(corner)))))
@@ -137,7 +159,7 @@ $(foreach mode,$(HANDOFF_MODES_rdu_part),$(foreach corner,$(HANDOFF_CORNERS),$(e
 # $(call handoff_readback,LEVEL,CORNER,FILE,WRITTEN,FILTER)
 define handoff_readback
 HANDOFF_CHECKS += $(HANDOFF_WORK)/readback/$(3:.sdc=.same)
-$(HANDOFF_WORK)/readback/$(3): $(HANDOFF)/$(3) $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(HANDOFF_BLOCK_VIEWS_$(1)) \
+$(HANDOFF_WORK)/readback/$(3): $(HANDOFF)/$(3) $(LEVEL_DIR_$(1))/final.odb $(LEVEL_DIR_$(1))/final.spef $(HANDOFF_BLOCK_VIEWS_$(1)) \
     scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	@$$(call sdc_session,$(1),$(2),$(HANDOFF)/$(3),signoff,$$@)
@@ -159,13 +181,13 @@ $(foreach mode,$(HANDOFF_MODES_rdu_part),$(foreach corner,$(HANDOFF_CORNERS),\
 # Both levels flat, on the netlists and parasitics that go out, with the top's sign-off constraints. Every
 # partition copy takes the partition's parasitics.
 HANDOFF_FLAT_INPUTS := $(HANDOFF)/netlist/twill_rdu.v $(HANDOFF)/netlist/rdu_part.v $(HANDOFF)/spef/twill_rdu.spef \
-  $(HANDOFF)/spef/rdu_part.spef $(BUILD)/twill_rdu/final.def $(BUILD)/rdu_part/final.def
+  $(HANDOFF)/spef/rdu_part.spef $(LEVEL_DIR_twill_rdu)/final.def $(LEVEL_DIR_rdu_part)/final.def
 HANDOFF_FLAT_FILES := PART_NETLIST=$(HANDOFF)/netlist/rdu_part.v TOP_SPEF=$(HANDOFF)/spef/twill_rdu.spef \
-  PART_SPEF=$(HANDOFF)/spef/rdu_part.spef TOP_DEF=$(BUILD)/twill_rdu/final.def PART_DEF=$(BUILD)/rdu_part/final.def
+  PART_SPEF=$(HANDOFF)/spef/rdu_part.spef TOP_DEF=$(LEVEL_DIR_twill_rdu)/final.def PART_DEF=$(LEVEL_DIR_rdu_part)/final.def
 
 define handoff_flat
 HANDOFF_FLAT_TABLES += $(HANDOFF_WORK)/flat/$(1)_$(2).tsv
-$(HANDOFF_WORK)/flat/$(1)_$(2).tsv: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_SDC_twill_rdu_$(1)) $(SDC_SOURCES) signoff/twill_rdu.toml \
+$(HANDOFF_WORK)/flat/$(1)_$(2).tsv: $(HANDOFF_FLAT_INPUTS) $(HANDOFF_SDC_twill_rdu_$(1)) $(SDC_SOURCES) $(HANDOFF_CONFIG_twill_rdu) \
     scripts/flat_design.tcl scripts/handoff_flat.tcl
 	@mkdir -p $$(@D) $(HANDOFF)/timing
 	@echo "flat timing, $(1) at $(2)"
@@ -191,7 +213,7 @@ HANDOFF_STAGES := 'gds/*=gds' 'lef/*=final_views' 'lib/*.lib=final_views' 'netli
   'timing/*=handoff_flat'
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	@python3 scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --levels "$(LEVELS)" --skip work \
+	@python3 scripts/handoff_manifest.py --root $(HANDOFF) --build $(HANDOFF_STAMPS) --levels "$(LEVELS)" --skip work \
 	  $(addprefix --stage ,$(HANDOFF_STAGES)) --output $@
 
 handoff: $(HANDOFF)/manifest.txt $(HANDOFF_CHECKS)
