@@ -185,6 +185,58 @@ With three reads, the pipeline model also passed at 3,083,658 states in
 model opens two reads. Three reads, and a die with more open reads than
 contexts, are covered by the message model.
 
+Release 1.1 retry rule
+----------------------
+
+Release 1.1 changes the step of a retry at the end of the table: a failure
+whose last retry step is at or after ``LAST_STEP`` holds the step at
+``LAST_STEP`` and goes soft, where release 1.0 wrapped to step 0. The ECO
+patch in ``eco/`` carries the rule into both models. In the pipeline model the
+lookup stage passes a ``table_done`` bit to the context write, as the RTL
+does.
+
+The checks themselves do not depend on the rule. The step is data that the
+models carry from report to context to command, and the one check on it (the
+command carries the read's current step) compares the partition with the
+decoder, which use the same step function. At the sizes above the changed
+branch is not even reached: with ``MAX_HARD`` = 1 every retry goes soft on its
+count, and step 1 is only ever sent in soft commands, which return no report.
+Both models therefore gave the same state counts under either rule.
+
+So that the models reach the new branch, the patched models use ``MAX_HARD``
+= 2. ``make model-eco`` runs them in the patched copy of the sources. We ran
+them with two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - rule
+     - ``MAX_HARD``
+     - states
+     - rules fired
+     - time
+   * - ``rdu_messages``
+     - 1.1
+     - 2
+     - 5,937,916
+     - 24,694,327
+     - 121 s
+   * - ``rdu_pipeline``
+     - 1.1
+     - 2
+     - 180,329
+     - 1,781,789
+     - 8 s
+
+Both found no error. In copies with ``MAX_HARD`` = 2 and a partition that
+leaves out the new soft condition, both models report "wrong command kind".
+A copy whose decoder kept the wrap while the partition held the step was not
+caught at ``MAX_HARD`` = 1; with first failures starting at ``LAST_STEP`` it
+was caught as a stale step. A first step above ``LAST_STEP`` cannot be
+modelled, because the step type ends at ``LAST_STEP``: that case rests on
+the bench run ``retry_table``.
+
 To confirm that the checks fire, we injected faults into copies of the
 models. None of these faults is in the committed models.
 

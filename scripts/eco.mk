@@ -22,7 +22,7 @@ ECO_TOP_ENV = DESIGN=twill_rdu RESULTS_DIR=$(ECO_TOP) SDC_FILE=$(SDC_twill_rdu) 
 
 # PATCHED SOURCES
 ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv macros/*.sv model/*.sv model/*.mk model/murphi/*.m tb/*.sv tb/*.f tb/*.mk \
-  doc/*.rst)
+  doc/interface.rst)
 
 $(ECO_SOURCE)/applied: $(ECO_PATCH) $(ECO_SOURCE_INPUTS)
 	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
@@ -103,15 +103,17 @@ $(addprefix $(ECO_TOP)/final.,odb def v spef): $(ECO_TOP)/final.%: $(BUILD)/twil
 # cells, so pins and size are compared with it outside the obstructions.
 lef_without_obstructions = sed '/^ *OBS/,/^ *END/d' $(1)
 
-eco-lef-diff: $(ECO_PART)/views/rdu_part.lef $(BUILD)/rdu_part/views/rdu_part.lef $(BUILD)/rdu_part/3_place.lef
+ECO_LEF ?= $(ECO_PART)/views/rdu_part.lef
+
+eco-lef-diff: $(ECO_LEF) $(BUILD)/rdu_part/views/rdu_part.lef $(BUILD)/rdu_part/3_place.lef
 	@mkdir -p $(ECO_PART)/lef_diff
-	@diff $(BUILD)/rdu_part/views/rdu_part.lef $(ECO_PART)/views/rdu_part.lef > $(ECO_PART)/lef_diff/final.diff \
+	@diff $(BUILD)/rdu_part/views/rdu_part.lef $(ECO_LEF) > $(ECO_PART)/lef_diff/final.diff \
 	  || { echo "LEF FAIL: the patched abstract differs from release 1.0's"; head $(ECO_PART)/lef_diff/final.diff; exit 1; }
 	@$(call lef_without_obstructions,$(BUILD)/rdu_part/3_place.lef) > $(ECO_PART)/lef_diff/placed_pins.lef
-	@$(call lef_without_obstructions,$(ECO_PART)/views/rdu_part.lef) > $(ECO_PART)/lef_diff/eco_pins.lef
+	@$(call lef_without_obstructions,$(ECO_LEF)) > $(ECO_PART)/lef_diff/eco_pins.lef
 	@diff $(ECO_PART)/lef_diff/placed_pins.lef $(ECO_PART)/lef_diff/eco_pins.lef > $(ECO_PART)/lef_diff/placed.diff \
 	  || { echo "LEF FAIL: pins or size differ from the abstract that the top was built with"; exit 1; }
-	@echo "LEF PASS: $(ECO_PART)/views/rdu_part.lef equals release 1.0's final abstract, and its pins and size the placed one's"
+	@echo "LEF PASS: $(ECO_LEF) equals release 1.0's final abstract, and its pins and size the placed one's"
 
 eco-rdu_part: $(ECO_PART)/final.gds $(ECO_PART)/views/rdu_part.lef
 eco-twill_rdu: $(ECO_TOP)/final.gds $(ECO_TOP)/views/twill_rdu.lef
@@ -123,3 +125,26 @@ eco: eco-rdu_part eco-twill_rdu eco-lef-diff
 .PHONY: eco-frozen
 eco-frozen: $(BUILD)/rdu_part/final.def $(ECO_PART)/final.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(BUILD)/rdu_part/final.def $(ECO_PART)/final.def signoff/rdu_part-eco.toml
+
+# PROTOCOL MODELS
+# The models of release 1.1, run in the patched copy of the sources.
+.PHONY: model-eco
+model-eco: $(ECO_SOURCE)/applied
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f model/model.mk model
+
+# BAD INPUTS
+# The abstract check must fail on an abstract with one pin moved by a track, and the patch tool on a
+# register list that leaves out changed registers.
+ECO_CASES := $(BUILD)/checks/cases/eco
+.PHONY: check-bad-eco
+check-bad-eco: $(ECO_PART)/views/rdu_part.lef $(BUILD)/rdu_part/final.v $(ECO_PART)/synth.v
+	@mkdir -p $(ECO_CASES)
+	@python3 -c 'import re,sys; text=open(sys.argv[1]).read(); pin=text.index("  PIN "); \
+	  found=re.compile(r"RECT\s+(\S+)").search(text, pin); \
+	  moved=text[:found.start(1)] + "%.3f" % (float(found.group(1)) + 0.054) + text[found.end(1):]; \
+	  open(sys.argv[2], "w").write(moved)' $(ECO_PART)/views/rdu_part.lef $(ECO_CASES)/pin_moved.lef
+	@$(call must_fail,$(MAKE) --no-print-directory eco-lef-diff ECO_LEF=$(ECO_CASES)/pin_moved.lef,$(ECO_CASES)/lef.log,LEF FAIL)
+	@mkdir -p $(ECO_CASES)/patch
+	@$(call must_fail,python3 scripts/eco_cones.py --routed $(BUILD)/rdu_part/final.v --new $(ECO_PART)/synth.v \
+	  --top rdu_part --lef $(ECO_LEFS) --lib $(ECO_LIBS) --registers 'u_ingress.*' --work $(ECO_CASES)/patch \
+	  --tcl $(ECO_CASES)/patch/patch.tcl --report $(ECO_CASES)/patch/patch.txt,$(ECO_CASES)/patch.log,change but are not listed)

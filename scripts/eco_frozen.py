@@ -34,7 +34,7 @@ print(f"removed {len(removed)}, moved {len(moved)}")
 
 with open(config_path) as handle:
     text = handle.read()
-names = ", ".join(f'"{name}"' for name in ["FILLER_*"] + removed + moved)
+names = ", ".join(f'"{name}"' for name in removed + moved)
 block = f"except = [{names}]"
 text, count = re.subn(r"(?m)^except = \[.*\]$", lambda match: block, text)
 if count != 1:
