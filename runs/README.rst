@@ -258,6 +258,15 @@ path met.
      - 0 (1 gcell edge over the adjusted capacity)
      - 0
      - 159,213
+   * - part-eco
+     - rdu_part
+     - release 1.1 ECO on part-leaf to GDS and views, whole sign-off run
+     - +33.5 (sign-off +41.8)
+     - 0
+     - +11.3 (sign-off +10.0)
+     - 0 (the incremental route of 530 nets added no congestion marker)
+     - 0
+     - 10,718
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -315,6 +324,11 @@ with their full outline). The records:
   the partitions' register mean (top-slvt, top-strip-feed, top-leaf).
 - ``handoff.rst``: the hand-off views and flat timing of the final layouts.
 - ``release_1.0.rst``: the release run of 1.0 from a clean clone (part-leaf,
+  top-leaf), its verdicts and the README's figures against it.
+- ``eco_release_1_1.rst``: the retry change of release 1.1 made as a
+  functional ECO on the routed partition, the cells and nets it touched and
+  the timing before and after (part-eco, with top-leaf unchanged).
+- ``release_1_1.rst``: the release run of 1.1 from a clean clone (part-eco in
   top-leaf), its verdicts and the README's figures against it.
 
 Stage times

@@ -2,10 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 of Twill-RDU is the design of commit 15ad923, built and signed
-off from a clean clone of that commit. The tag ``v1.0`` stands on the commit
-that adds this record and the README's release status to it; that commit
-changes no input of synthesis, layout, the hand-off or the sign-off
-configuration.
+off from a clean clone of that commit. Commit b0f428a adds this record and the
+README's release status to it and changes no input of synthesis, layout, the
+hand-off or the sign-off configuration, so release 1.0 is named by either
+commit. The repository holds no tag for it.
 
 The run
 -------

@@ -228,3 +228,21 @@ doc/images/twill_rdu_gds.png: $(HANDOFF)/gds/twill_rdu.gds scripts/handoff_image
 	  > $(HANDOFF_WORK)/image.log 2>&1 || { tail -3 $(HANDOFF_WORK)/image.log; exit 1; }
 
 images: doc/images/twill_rdu_gds.png
+
+# BUDGETS OF THE TWO RELEASES
+# Release 1.1 must keep release 1.0's port budgets. Each delay counts from the register nearest the mean
+# clock arrival, which the ECO's cells can move to a neighbour, so that reference is left out of the diff.
+.PHONY: handoff-budget-diff
+without_reference = grep -v '^\#' $(1) | sed 's/-reference_pin \[get_pins {[^}]*}\] //'
+handoff-budget-diff:
+	@mkdir -p $(BUILD)/handoff/work/budget_diff
+	@for file in $(BUILD)/handoff/budgets/rdu_part_*.sdc; do \
+	  name=$$(basename $$file); other=$(BUILD)/handoff_1.0/budgets/$$name; \
+	  [ -f $$other ] || { echo "BUDGETS FAIL: no $$other, run make handoff HANDOFF_RELEASE=1.0"; exit 1; }; \
+	  $(call without_reference,$$file) > $(BUILD)/handoff/work/budget_diff/$$name.1.1; \
+	  $(call without_reference,$$other) > $(BUILD)/handoff/work/budget_diff/$$name.1.0; \
+	  diff $(BUILD)/handoff/work/budget_diff/$$name.1.1 $(BUILD)/handoff/work/budget_diff/$$name.1.0 > /dev/null \
+	    || { echo "BUDGETS FAIL: $$file differs from $$other"; exit 1; }; \
+	  echo "$$name: $$(grep -c '^set_' $(BUILD)/handoff/work/budget_diff/$$name.1.1) statements equal to release 1.0's"; \
+	done
+	@echo "BUDGETS PASS: release 1.1 keeps release 1.0's port budgets"
