@@ -22,6 +22,9 @@ $(ECO_PART)/eco_route.odb: $(ECO_PART)/eco.stamp
 $(ECO_PART)/final.odb: $(ECO_PART)/eco_final.stamp
 	$(call eco_stage,$(ECO_PART),final,$(ECO_PART_ENV) CORNERS="$(REPAIR_CORNERS)" $(LAYPNR) flow/eco_final.tcl)
 
+$(ECO_TOP)/final.def: $(ECO_TOP)/top.stamp
+	$(call eco_stage,$(ECO_TOP),top,START_DB=$(BUILD)/twill_rdu/final.odb RESULTS_DIR=$(ECO_TOP) $(LAYPNR) flow/eco_top.tcl)
+
 # One session a corner, as for release 1.0's views.
 ECO_VIEW_COMMAND = $(LAYPNR) flow/final_views.tcl
 $(ECO_PART)/views/rdu_part.lef: $(ECO_PART)/views.stamp
