@@ -16,6 +16,23 @@ rdu_part,setup_slack_ns,0.057812
 rdu_part,synth_cells,21068
 rdu_part,timed_endpoints,34339
 rdu_part,wire_length_um,244137
+rdu_part-eco,bench_burst_dispatch_interval_cycles,1
+rdu_part-eco,bench_egress_cycles_per_codeword,256
+rdu_part-eco,bench_idle_dispatch_latency_cycles,8
+rdu_part-eco,bench_report_queue_drain_cycles_per_report,2
+rdu_part-eco,cell_area_um2,4348.85
+rdu_part-eco,core_area_um2,19060.7
+rdu_part-eco,die_area_um2,19179.7
+rdu_part-eco,excepted_endpoints,0
+rdu_part-eco,exceptions,1
+rdu_part-eco,hold_slack_ns,0.010015
+rdu_part-eco,logic_power_mw,5.75027
+rdu_part-eco,period_ns,1.111
+rdu_part-eco,power_mw,30.6821
+rdu_part-eco,setup_slack_ns,0.041777
+rdu_part-eco,synth_cells,21053
+rdu_part-eco,timed_endpoints,34339
+rdu_part-eco,wire_length_um,247768
 twill_rdu,bench_burst_dispatch_interval_cycles,1
 twill_rdu,bench_egress_cycles_per_codeword,256
 twill_rdu,bench_idle_dispatch_latency_cycles,8
@@ -33,3 +50,20 @@ twill_rdu,setup_slack_ns,0.044931
 twill_rdu,synth_cells,12785
 twill_rdu,timed_endpoints,32600
 twill_rdu,wire_length_um,392147
+twill_rdu-eco,bench_burst_dispatch_interval_cycles,1
+twill_rdu-eco,bench_egress_cycles_per_codeword,256
+twill_rdu-eco,bench_idle_dispatch_latency_cycles,8
+twill_rdu-eco,bench_report_queue_drain_cycles_per_report,2
+twill_rdu-eco,cell_area_um2,4019.37
+twill_rdu-eco,core_area_um2,195078
+twill_rdu-eco,die_area_um2,195586
+twill_rdu-eco,excepted_endpoints,4
+twill_rdu-eco,exceptions,3
+twill_rdu-eco,hold_slack_ns,0.007942
+twill_rdu-eco,max_delays_ns,1.111
+twill_rdu-eco,period_ns,1.111
+twill_rdu-eco,power_mw,126.592
+twill_rdu-eco,setup_slack_ns,0.045002
+twill_rdu-eco,synth_cells,12785
+twill_rdu-eco,timed_endpoints,32600
+twill_rdu-eco,wire_length_um,392147

@@ -46,6 +46,8 @@ $(ECO_PART)/eco_final.stamp: $(ECO_PART)/eco_route.odb flow/common.tcl flow/rdu_
 $(ECO_PART)/views.stamp: $(ECO_PART)/final.odb $(ECO_PART)/final.spef flow/common.tcl flow/final_views.tcl \
     $(SDC_SOURCES) FORCE
 	$(update_stamp)
+$(ECO_TOP)/top.stamp: $(BUILD)/twill_rdu/final.odb flow/eco_top.tcl FORCE
+	$(update_stamp)
 $(ECO_TOP)/views.stamp: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(ECO_PART)/views/rdu_part.lef flow/common.tcl \
     flow/final_views.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
@@ -87,12 +89,12 @@ $(ECO_PART)/final.gds: $(ECO_PART)/final.def scripts/def_to_gds.py
 	@$(call eco_gds,$<,$@,$(ECO_PART_GDS_LEFS),$(CELL_GDS),$(ECO_PART)/logs/gds.log)
 
 # The top's database is release 1.0's. Its GDS is merged again with the patched partition in every slot.
-$(ECO_TOP)/final.gds: $(BUILD)/twill_rdu/final.def $(ECO_PART)/final.gds scripts/def_to_gds.py
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PART)/final.gds scripts/def_to_gds.py
 	@mkdir -p $(ECO_TOP)/logs
 	@echo "eco twill_rdu gds"
 	@$(call eco_gds,$<,$@,$(ECO_TOP_GDS_LEFS),$(CELL_GDS) $(ECO_PART)/final.gds,$(ECO_TOP)/logs/gds.log)
 
-$(addprefix $(ECO_TOP)/final.,odb def v spef): $(ECO_TOP)/final.%: $(BUILD)/twill_rdu/final.%
+$(addprefix $(ECO_TOP)/final.,odb v spef): $(ECO_TOP)/final.%: $(BUILD)/twill_rdu/final.%
 	@mkdir -p $(@D)
 	cp -p $< $@
 
@@ -116,7 +118,7 @@ eco-lef-diff: $(ECO_LEF) $(BUILD)/rdu_part/views/rdu_part.lef $(BUILD)/rdu_part/
 	@echo "LEF PASS: $(ECO_LEF) equals release 1.0's final abstract, and its pins and size the placed one's"
 
 eco-rdu_part: $(ECO_PART)/final.gds $(ECO_PART)/views/rdu_part.lef
-eco-twill_rdu: $(ECO_TOP)/final.gds $(ECO_TOP)/views/twill_rdu.lef
+eco-twill_rdu: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/views/twill_rdu.lef
 eco: eco-rdu_part eco-twill_rdu eco-lef-diff
 
 # FROZEN
