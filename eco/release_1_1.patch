@@ -284,7 +284,7 @@ index b1418a9..db2179e 100644
      // first beat reached egr_*. A map of the other channel finished before that beat was waiting at the
      // pick, so the channel that sent the previous map must not send this one.
 diff --git a/rtl/part_ingress.sv b/rtl/part_ingress.sv
-index c356d76..7c9425b 100644
+index c356d76..6b49bb1 100644
 --- a/rtl/part_ingress.sv
 +++ b/rtl/part_ingress.sv
 @@ -191,7 +191,9 @@ module part_ingress #(
@@ -305,8 +305,8 @@ index c356d76..7c9425b 100644
    assign count_next = !retry ? 4'd0 : (matched_count == 4'd15) ? 4'd15 : matched_count + 4'd1;
 -  assign goes_soft       = heavy || (retry && count_next >= max_hard);
 +  // Release 1.1 sends a retry at the end of the table to soft sensing. It was made as an ECO on the
-+  // routed partition, so the rule of release 1.0 and the count stay nets of their own, and the retry is
-+  // read from the count, which is non-zero exactly on a retry.
++  // routed partition, so the rule of release 1.0 stays a net of its own, and the retry is read from the
++  // count, which is non-zero exactly on a retry.
 +  assign soft_by_count = heavy || (retry && count_next >= max_hard);
 +  assign goes_soft     = soft_by_count || (table_done && count_next != 4'd0);
  
