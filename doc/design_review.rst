@@ -221,3 +221,44 @@ bench test of that note's table (P1 to P6).
      - It is a first failure, with its step from the shift history, and
        upstream counts every open read as closed at a reset.
      - P4 (open in the bench); ``reset``
+
+Release 1.1
+-----------
+
+The change of release 1.1 (a retry at the end of the table goes soft at
+``LAST_STEP``) was worked through the plan and the bench in the same way. It
+adds no unit and no port, so the floorplan, clock and power plans are
+unchanged. The request to bound the egress order found one fault in the
+released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - E1
+     - ``egr_ready`` is low on some cycles. Map B of channel 0 finishes while
+       map A of the same channel waits in the other buffer, then A drains,
+       and map D finishes into A's buffer before channel 0's next turn. D
+       leaves ahead of B, and again each time that buffer refills first, so
+       B's wait is not bounded.
+     - serious
+     - None in release 1.1: the change request froze the egress logic. The
+       interface states the order and the bound of 24 maps for a held
+       ``egr_ready`` only. Writing the partition's record of the older
+       buffer whenever a map finishes, from both buffers' states, would fix
+       it.
+     - ``egress_order`` (held ``egr_ready``); the back-pressure case was
+       seen in a scratch run only
+   * - E2
+     - ``LAST_STEP`` is written below a stored shift-history entry or
+       ``DEFAULT_STEP``, and a first failure takes that step.
+     - minor
+     - The first command keeps the stored step, which passed for that die
+       and zone. Its failure carries a last step at or after ``LAST_STEP``,
+       so the context then goes soft at ``LAST_STEP``.
+     - ``retry_table``

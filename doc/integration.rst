@@ -9,12 +9,17 @@ Twill-RDU interface, and the port and clock budgets are derived in Timing
 budgets. These notes give what the chip needs to place, feed, clock, test
 and time the block.
 
-The figures come from the two layouts below, from their whole sign-off runs
-or from the project's own checks, which ran on the two layouts together, all
-within one ``make signoff`` in a clean clone of commit 744e9f5. The
-hand-off views and flat timing come from ``make handoff`` right after it in
-the same clone (run record Hand-off views). Each table names its run. SS is
-0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and 0 C.
+Release 1.1 keeps the top layout of run top-leaf and puts run part-eco in its
+slots: an ECO of run part-leaf whose pins, outline, clock tree and placement
+are unchanged (run record ECO of release 1.1). Figures that the ECO moves
+(timing inside and across the levels, the ports of each slot, the clock
+arrivals in flat timing) were measured again in the release run of 1.1, in a
+clean clone of commit f9caa3f, and name part-eco. The other figures are those
+of part-leaf and top-leaf, which the ECO keeps, from one ``make signoff`` in a
+clean clone of commit 744e9f5. The hand-off views and flat timing come from
+``make handoff`` in the release run of 1.1 (run record Release 1.1). Each
+table names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF
+0.77 V and 0 C.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -34,6 +39,12 @@ the same clone (run record Hand-off views). Each table names its run. SS is
      - commit 0f31003 (744e9f5 changes no input of the layout)
      - ``make signoff``, clean clone of commit 744e9f5
      - SIGNOFF PASS
+   * - part-eco
+     - ``rdu_part``
+     - commit f9caa3f, the ECO on part-leaf
+     - ``make signoff``, clean clone of commit f9caa3f
+     - SIGNOFF PASS (``rdu_part-eco``, and ``twill_rdu-eco`` for top-leaf
+       with part-eco)
 
 Placement
 ---------
@@ -445,10 +456,10 @@ tree builder of the chip the insertion to balance against.
      -
      - clock check on runs part-leaf and top-leaf
    * - skew across both levels, flat
-     - 43.6 ps
+     - 43.5 ps
      - 39.7 ps
      - 100 ps at SS
-     - clock check on runs part-leaf and top-leaf
+     - clock check on runs part-eco and top-leaf
    * - ``clk`` pin capacitance
      - 2.92 fF
      - 3.41 fF
@@ -514,21 +525,21 @@ period to bring it to the pin.
      - 5.0 and 0 ns
      - constraints of the top
    * - setup slack, partitions by their views
-     - +2.367 ns, into ``u_part5``
-     - run top-leaf, sign-off
+     - +2.366 ns, into ``u_part5``
+     - run top-leaf with part-eco, sign-off
    * - from the block pin to the ``scan_en`` pin of ``u_part5``
      - 1.23 ns through 21 buffers, largest slew 64.5 ps
      - the same path, in the setup report of that run
    * - setup slack, flat
-     - +2.341 ns, into an SE pin of ``u_part5``
+     - +2.339 ns, into an SE pin of ``u_part5``
      - flat timing of the hand-off
    * - inside the partition, its pin to its SE pins
      - 1.20 ns through 13 buffers, largest slew 118 ps
      - run part-leaf (run record Scan enable timing)
    * - hold at FF
-     - +8.0 ps at the top and +10.3 ps in the partition, the worst paths of
+     - +7.9 ps at the top and +10.0 ps in the partition, the worst paths of
        the mode, neither on ``scan_en``
-     - runs top-leaf and part-leaf, sign-off
+     - runs top-leaf with part-eco and part-eco, sign-off
    * - fan-out
      - 6,393 SE pins and 148 clock gates in a partition, 5,214 SE pins, 42
        clock gates and the eight partition pins at the top
@@ -647,25 +658,25 @@ views are written without the input drivers.
      - hold at FF
      - source
    * - top, partitions by their views
-     - +44.9 ps (``ch8_cmd_ready`` into ``u_part4``)
-     - +8.0 ps (``scan_in[64]`` into ``u_part3``)
-     - run top-leaf, sign-off
+     - +45.0 ps (``ch8_cmd_ready`` into ``u_part4``)
+     - +7.9 ps (``scan_in[64]`` into ``u_part3``)
+     - run top-leaf with part-eco, sign-off
    * - partition alone
-     - +57.8 ps (inside its scheduler)
-     - +10.3 ps (``ch0_sense_data[9]``)
-     - run part-leaf, sign-off
+     - +41.8 ps (the patched soft-kind path)
+     - +10.0 ps (``ch0_sense_data[9]``)
+     - run part-eco, sign-off
    * - flat, both levels with extracted parasitics, all eight slots
-     - +45.9 ps (the partition's scheduler path in ``u_part3``, ``u_part4``
+     - +33.4 ps (the patched soft-kind path in ``u_part3``, ``u_part4``
        and ``u_part6``)
-     - +13.5 ps (a scan path in a partition's merge lanes)
-     - flat timing of the hand-off on runs part-leaf and top-leaf
+     - +13.6 ps (a merge lane into a map SRAM's write data)
+     - flat timing of the hand-off on runs part-eco and top-leaf
    * - flat, the worst port of any slot
-     - +46.1 ps (``ch0_cmd_ready`` of ``u_part4``)
-     - +20.9 ps (``scan_in[8]`` of ``u_part0``)
+     - +45.3 ps (``ch0_cmd_ready`` of ``u_part4``)
+     - +17.7 ps (``scan_in[8]`` of ``u_part0``)
      - the slot table of the hand-off
 
 Shift adds no worse path: in flat timing its worst clocked setup path is
-``scan_en`` (+2.341 ns at 10 ns), and its hold is that of function. The
+``scan_en`` (+2.339 ns at 10 ns), and its hold is that of function. The
 per-slot table of the hand-off gives the worst setup and hold slack at the
 spine and channel ports of each of the eight slots.
 
@@ -705,7 +716,7 @@ the total insertion and skew are in the clock table.
      - 20 ps
      - clock check on runs part-leaf and top-leaf
    * - ``u_part7``'s ports in flat timing, worst setup and hold
-     - +47.3 ps and +24.5 ps
+     - +46.6 ps and +21.4 ps
      - 0
      - the slot table of the hand-off
 
@@ -717,8 +728,8 @@ through one spine station between rows 1 and 2. Maps of the northern pair
 (parts 3 and 7) travel the full height to the south port. The latency bound
 held with cycles to spare, and egress runs at its rate. The timing of the
 long spine wires is in the slack table: in flat timing the worst
-spine-side port of any slot keeps +80.7 ps of setup (``scan_out[1]`` of
-``u_part2``) and +20.9 ps of hold.
+spine-side port of any slot keeps +73.8 ps of setup (``scan_out[1]`` of
+``u_part2``) and +17.7 ps of hold.
 
 .. list-table:: Latency and egress (testbench in the sign-off run of top-leaf)
    :header-rows: 1
@@ -740,11 +751,11 @@ One partition netlist and one set of port budgets serve all eight slots,
 mirrored or not, each with a different clock arrival. Flat timing across
 both levels times all eight slots (see the slack table), and the clock check
 shows how far the slots lie apart. The worst port slacks of the eight
-slots lie within 2.6 ps of each other on the channel side (+46.1 to
-+48.7 ps of setup), and the one budget set is the partition's sign-off
+slots lie within 2.7 ps of each other on the channel side (+45.3 to
++48.0 ps of setup), and the one budget set is the partition's sign-off
 constraints, shown by a diff of the files in the hand-off.
 
-.. list-table:: Slot arrivals (clock check on runs part-leaf and top-leaf)
+.. list-table:: Slot arrivals (clock check on runs part-eco and top-leaf)
    :header-rows: 1
 
    * - figure, late
@@ -752,19 +763,19 @@ constraints, shown by a diff of the files in the hand-off.
      - FF
      - limit at SS
    * - mean register arrival of each slot
-     - 464.6 to 467.3 ps
-     - 338.6 to 340.9 ps
+     - 464.7 to 467.4 ps
+     - 338.7 to 340.9 ps
      -
    * - spine registers against the partitions' mean
-     - +5.0 ps
-     - -11.5 ps
+     - +4.9 ps
+     - -11.6 ps
      - 25 ps
    * - spine SRAMs against the partitions' mean
-     - +21.7 ps
-     - +0.7 ps
+     - +21.6 ps
+     - +0.6 ps
      - 25 ps
    * - partition clock pin to its latest flop or SRAM
-     - 174.0 ps
+     - 174.1 ps
      - 129.5 ps
      - 190 ps
    * - skew inside a partition
