@@ -80,7 +80,11 @@ foreach instance [$block getInsts] {
 global_route -start_incremental
 
 # EDITS
-source $::env(PATCH_TCL)
+# A release that changes no logic at this level has no patch, and places its spares alone.
+set patched [expr {[info exists ::env(PATCH_TCL)] && $::env(PATCH_TCL) ne ""}]
+if {$patched} {
+  source $::env(PATCH_TCL)
+}
 puts "ECO: [llength $new_cells] cells added"
 
 # DEAD LOGIC
@@ -169,10 +173,13 @@ if {[llength $unplaced] > 0} {
   error "ECO: [llength $unplaced] new cells have no placed neighbour"
 }
 
-proc place_new_cells {} {
+proc place_new_cells {{free_names {}}} {
+  if {$free_names eq {}} {
+    set free_names $::new_names
+  }
   set held {}
   foreach instance [$::block getInsts] {
-    if {![dict exists $::new_names [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $free_names [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
       $instance setPlacementStatus LOCKED
       lappend held $instance
     }
@@ -201,9 +208,11 @@ foreach instance [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+if {$patched} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+}
 foreach instance [$block getInsts] {
   $instance setDoNotTouch 0
 }
@@ -224,6 +233,26 @@ set resized_file [open $results/eco_resized.txt w]
 puts $resized_file [join [lsort $resized_cells] \n]
 close $resized_file
 place_new_cells
+
+# SPARES
+# Spares go in after the patch and its repair, so that the patch takes the free sites next to its logic.
+# They start at the centres of their sets and the detailed placer moves them alone into free sites.
+set spare_cells {}
+set spare_nets {}
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+  source $::env(FLOW_DIR)/spares.tcl
+  set spare_names {}
+  foreach instance $::spare_cells {
+    dict set spare_names [$instance getName] 1
+  }
+  place_new_cells $spare_names
+  foreach instance $::spare_cells {
+    $instance setDoNotTouch 1
+  }
+  lappend new_cells {*}$::spare_cells
+  global_connect
+  puts "ECO: [llength $::spare_cells] spare and tie cells placed"
+}
 check_placement
 
 # ROUTE

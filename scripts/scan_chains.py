@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^\\?spare_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SEARCH_DEPTH = 24
@@ -113,11 +114,19 @@ def trace_design(paths, top):
         inner[name] = [level.trace(chain) for chain in range(chain_count(module))]
     level = Level(modules[top], modules, inner)
     chains = [level.trace(chain) for chain in range(chain_count(modules[top]))]
-    flops = sum(1 for master, name, pins in modules[top].instances if SCAN_FLOP.match(master))
+    # Spare flops have every input tied and stay out of the chains until a fix puts them to use.
+    def counted(module):
+        scan = [name for master, name, pins in module.instances if SCAN_FLOP.match(master)]
+        spares = [name for name in scan if SPARE.match(name)]
+        return len(scan) - len(spares), len(spares)
+
+    flops, spares = counted(modules[top])
     for master, name, pins in modules[top].instances:
         if master in inner:
-            flops += sum(1 for m, n, p in modules[master].instances if SCAN_FLOP.match(m))
-    return modules, chains, flops
+            inner_flops, inner_spares = counted(modules[master])
+            flops += inner_flops
+            spares += inner_spares
+    return modules, chains, flops, spares
 
 
 # BENCH
@@ -192,7 +201,7 @@ def main():
                 case = json.load(handle)
             break_netlist(case, arguments.netlist[0], arguments.top, arguments.out)
             return
-        modules, chains, flops = trace_design(arguments.netlist, arguments.top)
+        modules, chains, flops, spares = trace_design(arguments.netlist, arguments.top)
     except (ChainError, ValueError, OSError) as error:
         sys.exit(f"SCAN FAIL {arguments.top}: {error}")
     total = sum(length for length, _ in chains)
@@ -202,6 +211,7 @@ def main():
         sys.exit(f"SCAN FAIL {arguments.top}: the chains hold {total} of the {flops} scan flops")
     write_bench(modules[arguments.top], chains, arguments.out)
     print(f"{arguments.top}: {len(chains)} chains, {total} scan flops, chain table in {arguments.out}")
+    print(f"{arguments.top}: {spares} spare scan flops, tied, outside the chains")
 
 
 if __name__ == "__main__":
