@@ -132,11 +132,11 @@ ci-flow: place-rdu_part check-floorplan-rdu_part
 CI_CORES ?= 14
 
 # CI places the partition only, so the top's early check reads its synthesized netlist. The function checks
-# run on the released design, release 1.1, whose sources are release 1.0's with the ECO patch applied.
-ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v eco-source
+# run on the released design, release 1.2, whose sources are release 1.0's with the patches of 1.1 and 1.2.
+ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v eco12-source
 	signoff run signoff/twill_rdu.toml --early $(BUILD)/twill_rdu/synth.v
-	signoff run signoff/rdu_part-eco.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
-	signoff run signoff/twill_rdu-eco.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
+	signoff run signoff/rdu_part-eco12.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
+	signoff run signoff/twill_rdu-eco12.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
 
 # GDS
 # The SRAM models of the kit have no layout, so their cells stay empty in the GDS.
@@ -156,28 +156,40 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	echo "$* gds $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/logs/gds.time
 
 # SIGN-OFF
-# make signoff signs off release 1.1: both levels of release 1.0 to GDS and views, the ECO on the routed
-# partition, the sign-off command on the ECO configurations of both levels, then the project's own checks
-# on the patched partition inside release 1.0's top. make signoff-1.0 does the same for release 1.0's own
-# configurations and netlists. Each step runs even when one before it fails, and the target fails if any did.
+# make signoff signs off release 1.2: both levels of release 1.0 to GDS and views, the ECOs of releases 1.1
+# and 1.2 stacked on them, the sign-off command on release 1.2's configurations of both levels, then the
+# project's own checks on release 1.2's layouts. make signoff-1.1 and make signoff-1.0 do the same for the
+# earlier releases. Each step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat
 SIGNOFF_CORES ?= 8
 ECO_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco PART_BUILD=$(ECO_PART) \
   PARTITION_LEF=$(ECO_PART)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco_timing FOUR_STATE_RTL="$(ECO_TOP_RTL)" \
   FOUR_STATE_NETLISTS="$(BUILD)/twill_rdu/synth.v $(ECO_PART)/final.v"
+ECO12_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco12 PART_BUILD=$(ECO_PART_eco12) \
+  TOP_BUILD=$(ECO_TOP_eco12) PARTITION_LEF=$(ECO_PART_eco12)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco12_timing \
+  FOUR_STATE_RTL="$(ECO_TOP_RTL_eco12)" FOUR_STATE_NETLISTS="$(ECO_TOP_eco12)/final.v $(ECO_PART_eco12)/final.v"
 
-signoff: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu eco
-	@status=0; \
-	signoff run signoff/rdu_part-eco.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/twill_rdu-eco.toml -j $(SIGNOFF_CORES) || status=1; \
-	rm -rf $(BUILD)/eco_timing; \
-	$(MAKE) --no-print-directory timing-inputs $(ECO_CHECKS) > /dev/null || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
-	done; \
-	exit $$status
+# $(call release_signoff,CONFIGURATIONS,CHECK_SETTINGS,TIMING_DIR)
+define release_signoff
+@status=0; \
+for config in $(1); do signoff run $$config -j $(SIGNOFF_CORES) || status=1; done; \
+rm -rf $(3); \
+$(MAKE) --no-print-directory timing-inputs $(2) > /dev/null || status=1; \
+for check in $(OWN_CHECKS); do \
+  $(MAKE) --no-print-directory $$check $(2) || status=1; \
+done; \
+exit $$status
+endef
 
-signoff-1.0: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
+RELEASE_1_0 := gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
+
+signoff: $(RELEASE_1_0) part-eco part-eco12 top-eco12 eco12-lef-diff
+	$(call release_signoff,signoff/rdu_part-eco12.toml signoff/twill_rdu-eco12.toml,$(ECO12_CHECKS),$(BUILD)/eco12_timing)
+
+signoff-1.1: $(RELEASE_1_0) eco
+	$(call release_signoff,signoff/rdu_part-eco.toml signoff/twill_rdu-eco.toml,$(ECO_CHECKS),$(BUILD)/eco_timing)
+
+signoff-1.0: $(RELEASE_1_0)
 	@status=0; \
 	signoff run signoff/rdu_part.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/twill_rdu.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -185,7 +197,7 @@ signoff-1.0: gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_r
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff-1.0
+.PHONY: signoff-1.0 signoff-1.1
 
 # PICTURES
 images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png doc/images/rdu_part_routed.png \
@@ -208,6 +220,6 @@ clean-flow:
 include tools/tools.mk
 -include model/model.mk tb/bench.mk
 include scripts/checks.mk
-include scripts/handoff.mk
 include scripts/eco.mk
 include tools/eco.mk
+include scripts/handoff.mk

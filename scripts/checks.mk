@@ -24,12 +24,13 @@ SPINE_MATCH_BUDGET := 25       # ps, spine registers and SRAMs against the parti
 # estimated from its placement.
 CHECK_BUILD ?= $(BUILD)/checks
 PART_BUILD ?= $(BUILD)/rdu_part
+TOP_BUILD ?= $(BUILD)/twill_rdu
 CHECK_STAGE ?= 3_place
 PARTITION_LEF ?= $(PART_BUILD)/3_place.lef
 TIMING_SOURCE ?= routed
 ROUTED_STAGE ?= final
 TIMING_DIR ?= $(BUILD)
-FOUR_STATE_NETLISTS ?= $(BUILD)/twill_rdu/synth.v $(PART_BUILD)/synth.v
+FOUR_STATE_NETLISTS ?= $(TOP_BUILD)/synth.v $(PART_BUILD)/synth.v
 
 ESTIMATED_STAGE_rdu_part ?= 3_place
 ESTIMATED_STAGE_twill_rdu ?= 3_place
@@ -77,7 +78,7 @@ $(CHECK_CELLS): scripts/cell_models.py
 
 # SCAN SHIFT
 SCAN_NETLISTS_rdu_part = $(PART_BUILD)/$(CHECK_STAGE).v
-SCAN_NETLISTS_twill_rdu = $(BUILD)/twill_rdu/$(CHECK_STAGE).v $(PART_BUILD)/$(CHECK_STAGE).v
+SCAN_NETLISTS_twill_rdu = $(TOP_BUILD)/$(CHECK_STAGE).v $(PART_BUILD)/$(CHECK_STAGE).v
 
 # $(call scan_shift,TOP,NETLISTS,FOLDER)
 scan_shift = mkdir -p $(3) && \
@@ -108,11 +109,11 @@ check-four-state: $(CHECK_CELLS) $(FOUR_STATE_RTL) $(FOUR_STATE_NETLISTS) tests/
 	@$(call four_state,netlist,$(FOUR_STATE_NETLISTS))
 
 # THRESHOLD VOLTAGES AND CHANNELS
-check-vt: $(PART_BUILD)/$(CHECK_STAGE).v $(BUILD)/twill_rdu/$(CHECK_STAGE).v $(BUILD)/twill_rdu/$(CHECK_STAGE).def \
+check-vt: $(PART_BUILD)/$(CHECK_STAGE).v $(TOP_BUILD)/$(CHECK_STAGE).v $(TOP_BUILD)/$(CHECK_STAGE).def \
     $(PARTITION_LEF) scripts/check_vt.py scripts/check_channels.py
 	@python3 scripts/check_vt.py --top rdu_part --netlist $(PART_BUILD)/$(CHECK_STAGE).v --limit $(SLVT_LIMIT)
-	@python3 scripts/check_vt.py --top twill_rdu --netlist $(BUILD)/twill_rdu/$(CHECK_STAGE).v --limit $(SLVT_LIMIT)
-	@python3 scripts/check_channels.py --def $(BUILD)/twill_rdu/$(CHECK_STAGE).def --lef $(PARTITION_LEF) \
+	@python3 scripts/check_vt.py --top twill_rdu --netlist $(TOP_BUILD)/$(CHECK_STAGE).v --limit $(SLVT_LIMIT)
+	@python3 scripts/check_channels.py --def $(TOP_BUILD)/$(CHECK_STAGE).def --lef $(PARTITION_LEF) \
 	  --block rdu_part --limit $(CHANNEL_LIMIT)
 
 # CLOCK AND FLAT TIMING
@@ -142,7 +143,7 @@ endif
 timing-inputs:
 	@[ "$(TIMING_DIR)" != "$(BUILD)" ] || { echo "set TIMING_DIR to a folder of its own"; exit 1; }
 	@for level in rdu_part twill_rdu; do \
-	  source=$(BUILD)/$$level; [ $$level = rdu_part ] && source=$(PART_BUILD); \
+	  source=$(TOP_BUILD); [ $$level = rdu_part ] && source=$(PART_BUILD); \
 	  mkdir -p $(TIMING_DIR)/$$level && \
 	  for file in $(COPIED_LEVEL_FILES); do cp -p $$source/$$file $(TIMING_DIR)/$$level/ || exit 1; done; \
 	done

@@ -1,79 +1,33 @@
-# RELEASE 1.1 ECO
-# Release 1.0 stays buildable as it was signed off. Release 1.1 is an ECO on its routed partition: the
-# patch in eco/ is applied to a copy of the sources, the patched RTL is synthesized, the changed registers'
-# cones are carried into the routed database, and the top takes the patched partition as it stands.
-ECO_PATCH := eco/release_1_1.patch
-ECO_SOURCE := $(BUILD)/eco/source
-ECO_PART := $(BUILD)/rdu_part_eco
-ECO_TOP := $(BUILD)/twill_rdu_eco
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_rdu_part))
-ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/twill_rdu.json"))["files"]))'))
+# RELEASE ECOS
+# Release 1.0 stays buildable as it was signed off. Each later release is an ECO on the routed layouts of the
+# release before it: its patches in eco/ are applied in order to a copy of the sources, the patched RTL is
+# synthesized, the changed registers' cones are carried into the base release's routed partition, and the
+# release's spares are placed. The folders of a release carry its tag: eco (1.1) and eco12 (1.2).
+ECO_RELEASES := eco eco12
+TOP_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/twill_rdu.json"))["files"]))')
 
 # Registers whose next state the change moves. The patch tool stops with an error when any other
 # register differs, scan outputs aside.
-ECO_REGISTERS := u_ingress.word_retry_step* u_ingress.context_soft* u_scheduler.g_die*.u_slots.soft_kind*
+ECO_PATCHES_eco := eco/release_1_1.patch
+ECO_BASE_PART_eco := $(BUILD)/rdu_part
+ECO_BASE_TOP_eco := $(BUILD)/twill_rdu
+ECO_REGISTERS_eco := u_ingress.word_retry_step* u_ingress.context_soft* u_scheduler.g_die*.u_slots.soft_kind*
+ECO_SPARES_eco := 0
 
-ECO_PART_ENV := DESIGN=rdu_part RESULTS_DIR=$(ECO_PART) SDC_FILE=$(SDC_rdu_part) \
-  KIT_MACROS="$(KIT_MACROS_rdu_part)" BLACKBOXES= BLOCK_LEFS= BLOCK_LIBS=
-ECO_TOP_ENV = DESIGN=twill_rdu RESULTS_DIR=$(ECO_TOP) SDC_FILE=$(SDC_twill_rdu) \
-  KIT_MACROS="$(KIT_MACROS_twill_rdu)" BLACKBOXES="$(BLACKBOXES_twill_rdu)" BLOCK_LEFS="$(BLOCK_LEFS_twill_rdu)"
+ECO_PATCHES_eco12 := eco/release_1_1.patch eco/release_1_2.patch
+ECO_BASE_PART_eco12 := $(BUILD)/rdu_part_eco
+ECO_BASE_TOP_eco12 := $(BUILD)/twill_rdu_eco
+# Synthesis of the patched RTL also gives bit 2 of each continuation offset another form of its enable
+# logic, equal on every state that the formatter reaches but not gate for gate, so the patch carries that
+# cone in too and the final netlist pairs with the new one register by register.
+ECO_REGISTERS_eco12 := u_egress.older* u_formatter.g_channel*.continuation_offset*
+ECO_SPARES_eco12 := 1
 
-.PHONY: eco-source eco-rdu_part eco-twill_rdu eco eco-lef-diff
-
-# PATCHED SOURCES
 ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv macros/*.sv model/*.sv model/*.mk model/murphi/*.m tb/*.sv tb/*.f tb/*.mk \
   doc/interface.rst)
-
-$(ECO_SOURCE)/applied: $(ECO_PATCH) $(ECO_SOURCE_INPUTS)
-	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	@cp -r rtl macros model tb doc $(ECO_SOURCE)/
-	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	@touch $@
-
-$(ECO_RTL) $(filter-out $(ECO_RTL),$(ECO_TOP_RTL)): $(ECO_SOURCE)/applied ;
-
-eco-source: $(ECO_SOURCE)/applied
-
-# STAMPS
-$(ECO_PART)/synth.stamp: $(ECO_RTL) $(SDC_SOURCES) $(SDC_rdu_part) tools/synth.tcl FORCE
-	$(update_stamp)
-$(ECO_PART)/eco.stamp: $(BUILD)/rdu_part/final.odb $(ECO_PART)/patch/patch.tcl flow/common.tcl flow/rdu_part/config.tcl \
-    flow/checks.tcl flow/eco.tcl $(SDC_SOURCES) FORCE
-	$(update_stamp)
-$(ECO_PART)/eco_final.stamp: $(ECO_PART)/eco_route.odb flow/common.tcl flow/rdu_part/config.tcl flow/checks.tcl \
-    flow/eco_final.tcl $(SDC_SOURCES) FORCE
-	$(update_stamp)
-$(ECO_PART)/views.stamp: $(ECO_PART)/final.odb $(ECO_PART)/final.spef flow/common.tcl flow/final_views.tcl \
-    $(SDC_SOURCES) FORCE
-	$(update_stamp)
-$(ECO_TOP)/top.stamp: $(BUILD)/twill_rdu/final.odb flow/eco_top.tcl FORCE
-	$(update_stamp)
-$(ECO_TOP)/views.stamp: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(ECO_PART)/views/rdu_part.lef flow/common.tcl \
-    flow/final_views.tcl $(SDC_SOURCES) FORCE
-	$(update_stamp)
-
-# PATCH
 ECO_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(KIT_MACROS_rdu_part),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_LIBS := $(foreach vt,$(VT_LIST),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
-
-$(ECO_PART)/patch/patch.tcl: $(BUILD)/rdu_part/final.v $(ECO_PART)/synth.v \
-    scripts/eco_cones.py scripts/netlist.py
-	@mkdir -p $(@D)
-	@echo "eco patch"
-	@python3 scripts/eco_cones.py --routed $(BUILD)/rdu_part/final.v --new $(ECO_PART)/synth.v \
-	  --top rdu_part --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
-	  --registers $(ECO_REGISTERS) --work $(@D) --tcl $@ --report $(@D)/patch.txt > $(@D)/patch.log 2>&1 \
-	  || { tail -5 $(@D)/patch.log; rm -f $@; exit 1; }
-	@cat $(@D)/patch.log
-
-$(ECO_PART)/final.def $(ECO_PART)/final.v $(ECO_PART)/final.spef: $(ECO_PART)/final.odb ;
-$(ECO_PART)/views/rdu_part_slow.lib $(ECO_PART)/views/rdu_part_typical.lib $(ECO_PART)/views/rdu_part_fast.lib \
-  $(ECO_PART)/views/clock_latency.tcl: $(ECO_PART)/views/rdu_part.lef ;
-$(ECO_TOP)/views/twill_rdu_slow.lib $(ECO_TOP)/views/twill_rdu_typical.lib $(ECO_TOP)/views/twill_rdu_fast.lib: \
-  $(ECO_TOP)/views/twill_rdu.lef ;
-
-# GDS
 ECO_PART_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS)
 ECO_TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -84,55 +38,179 @@ eco_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(
   -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(3)" -rd cell_gds="$(4)" \
   -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(5) 2>&1 || { tail $(5); rm -f $(2); exit 1; }
 
-$(ECO_PART)/final.gds: $(ECO_PART)/final.def scripts/def_to_gds.py
-	@echo "eco rdu_part gds"
-	@$(call eco_gds,$<,$@,$(ECO_PART_GDS_LEFS),$(CELL_GDS),$(ECO_PART)/logs/gds.log)
+# $(call eco_release,TAG)
+define eco_release
+ECO_SOURCE_$(1) := $(BUILD)/$(1)/source
+ECO_PART_$(1) := $(BUILD)/rdu_part_$(1)
+ECO_TOP_$(1) := $(BUILD)/twill_rdu_$(1)
+ECO_RTL_$(1) := $(addprefix $(BUILD)/$(1)/source/,$(RTL_rdu_part))
+ECO_TOP_RTL_$(1) := $(addprefix $(BUILD)/$(1)/source/,$(TOP_DESIGN_FILES))
+ECO_PART_ENV_$(1) := DESIGN=rdu_part RESULTS_DIR=$(BUILD)/rdu_part_$(1) SDC_FILE=$(SDC_rdu_part) \
+  KIT_MACROS="$(KIT_MACROS_rdu_part)" BLACKBOXES= BLOCK_LEFS= BLOCK_LIBS=
+ECO_TOP_ENV_$(1) := DESIGN=twill_rdu RESULTS_DIR=$(BUILD)/twill_rdu_$(1) SDC_FILE=$(SDC_twill_rdu) \
+  KIT_MACROS="$(KIT_MACROS_twill_rdu)" BLACKBOXES="$(BLACKBOXES_twill_rdu)" BLOCK_LEFS="$(BLOCK_LEFS_twill_rdu)"
 
-# The top's database is release 1.0's. Its GDS is merged again with the patched partition in every slot.
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_PART)/final.gds scripts/def_to_gds.py
-	@mkdir -p $(ECO_TOP)/logs
-	@echo "eco twill_rdu gds"
-	@$(call eco_gds,$<,$@,$(ECO_TOP_GDS_LEFS),$(CELL_GDS) $(ECO_PART)/final.gds,$(ECO_TOP)/logs/gds.log)
+.PHONY: source-$(1) part-$(1) top-$(1) $(1)
 
-$(addprefix $(ECO_TOP)/final.,odb v spef): $(ECO_TOP)/final.%: $(BUILD)/twill_rdu/final.%
+# PATCHED SOURCES
+$(BUILD)/$(1)/source/applied: $(ECO_PATCHES_$(1)) $(ECO_SOURCE_INPUTS)
+	@rm -rf $(BUILD)/$(1)/source && mkdir -p $(BUILD)/$(1)/source
+	@cp -r rtl macros model tb doc $(BUILD)/$(1)/source/
+	@for patch in $(ECO_PATCHES_$(1)); do \
+	  echo "patch $$$$patch"; patch -d $(BUILD)/$(1)/source -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	@touch $$@
+
+$(addprefix $(BUILD)/$(1)/source/,$(sort $(RTL_rdu_part) $(TOP_DESIGN_FILES))): $(BUILD)/$(1)/source/applied ;
+
+source-$(1): $(BUILD)/$(1)/source/applied
+
+# STAMPS
+$(BUILD)/rdu_part_$(1)/synth.stamp: $(addprefix $(BUILD)/$(1)/source/,$(RTL_rdu_part)) $(SDC_SOURCES) $(SDC_rdu_part) \
+    tools/synth.tcl FORCE
+	$$(update_stamp)
+$(BUILD)/rdu_part_$(1)/eco.stamp: $(ECO_BASE_PART_$(1))/final.odb $(BUILD)/rdu_part_$(1)/patch/patch.tcl flow/common.tcl \
+    flow/rdu_part/config.tcl flow/checks.tcl flow/eco.tcl $(if $(filter 1,$(ECO_SPARES_$(1))),flow/spares.tcl flow/rdu_part/spares.tcl) \
+    $(SDC_SOURCES) FORCE
+	$$(update_stamp)
+$(BUILD)/rdu_part_$(1)/eco_final.stamp: $(BUILD)/rdu_part_$(1)/eco_route.odb flow/common.tcl flow/rdu_part/config.tcl \
+    flow/checks.tcl flow/eco_final.tcl $(SDC_SOURCES) FORCE
+	$$(update_stamp)
+$(BUILD)/rdu_part_$(1)/views.stamp: $(BUILD)/rdu_part_$(1)/final.odb $(BUILD)/rdu_part_$(1)/final.spef flow/common.tcl \
+    flow/final_views.tcl $(SDC_SOURCES) FORCE
+	$$(update_stamp)
+$(BUILD)/rdu_part_$(1)/gds.stamp: $(BUILD)/rdu_part_$(1)/final.def scripts/def_to_gds.py $(ECO_PART_GDS_LEFS) $(CELL_GDS) FORCE
+	$$(update_stamp)
+$(BUILD)/twill_rdu_$(1)/views.stamp: $(BUILD)/twill_rdu_$(1)/final.odb $(BUILD)/twill_rdu_$(1)/final.spef \
+    $(BUILD)/rdu_part_$(1)/views/rdu_part.lef flow/common.tcl flow/final_views.tcl $(SDC_SOURCES) FORCE
+	$$(update_stamp)
+$(BUILD)/twill_rdu_$(1)/gds.stamp: $(BUILD)/twill_rdu_$(1)/final.def $(BUILD)/rdu_part_$(1)/final.gds scripts/def_to_gds.py \
+    $(ECO_TOP_GDS_LEFS) $(CELL_GDS) FORCE
+	$$(update_stamp)
+
+# PATCH
+$(BUILD)/rdu_part_$(1)/patch/patch.tcl: $(ECO_BASE_PART_$(1))/final.v $(BUILD)/rdu_part_$(1)/synth.v \
+    scripts/eco_cones.py scripts/netlist.py
+	@mkdir -p $$(@D)
+	@echo "eco patch $(1)"
+	@python3 scripts/eco_cones.py --routed $(ECO_BASE_PART_$(1))/final.v --new $(BUILD)/rdu_part_$(1)/synth.v \
+	  --top rdu_part --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
+	  --registers $(ECO_REGISTERS_$(1)) --prefix $(1) --work $$(@D) --tcl $$@ --report $$(@D)/patch.txt > $$(@D)/patch.log 2>&1 \
+	  || { tail -5 $$(@D)/patch.log; rm -f $$@; exit 1; }
+	@cat $$(@D)/patch.log
+
+$(addprefix $(BUILD)/rdu_part_$(1)/final.,def v spef): $(BUILD)/rdu_part_$(1)/final.odb ;
+$(addprefix $(BUILD)/rdu_part_$(1)/views/,rdu_part_slow.lib rdu_part_typical.lib rdu_part_fast.lib clock_latency.tcl): \
+  $(BUILD)/rdu_part_$(1)/views/rdu_part.lef ;
+$(addprefix $(BUILD)/twill_rdu_$(1)/views/,twill_rdu_slow.lib twill_rdu_typical.lib twill_rdu_fast.lib): \
+  $(BUILD)/twill_rdu_$(1)/views/twill_rdu.lef ;
+
+# GDS
+$(BUILD)/rdu_part_$(1)/final.gds: $(BUILD)/rdu_part_$(1)/gds.stamp
+	@echo "eco rdu_part_$(1) gds"
+	@$$(call eco_gds,$(BUILD)/rdu_part_$(1)/final.def,$$@,$(ECO_PART_GDS_LEFS),$(CELL_GDS),$(BUILD)/rdu_part_$(1)/logs/gds.log)
+
+# The top's GDS is merged with the release's partition in every slot.
+$(BUILD)/twill_rdu_$(1)/final.gds: $(BUILD)/twill_rdu_$(1)/gds.stamp
+	@mkdir -p $(BUILD)/twill_rdu_$(1)/logs
+	@echo "eco twill_rdu_$(1) gds"
+	@$$(call eco_gds,$(BUILD)/twill_rdu_$(1)/final.def,$$@,$(ECO_TOP_GDS_LEFS),$(CELL_GDS) $(BUILD)/rdu_part_$(1)/final.gds,$(BUILD)/twill_rdu_$(1)/logs/gds.log)
+
+part-$(1): $(BUILD)/rdu_part_$(1)/final.gds $(BUILD)/rdu_part_$(1)/views/rdu_part.lef
+top-$(1): $(BUILD)/twill_rdu_$(1)/final.gds $(BUILD)/twill_rdu_$(1)/final.v $(BUILD)/twill_rdu_$(1)/views/twill_rdu.lef
+endef
+
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_release,$(release))))
+
+# RELEASE 1.1 TOP
+# Release 1.1 does not edit the top: its database is release 1.0's, and its DEF is written again from it
+# with a comment line, since the sign-off command refuses a [frozen] start that is the final layout itself.
+$(BUILD)/twill_rdu_eco/top.stamp: $(BUILD)/twill_rdu/final.odb flow/eco_top.tcl FORCE
+	$(update_stamp)
+$(addprefix $(BUILD)/twill_rdu_eco/final.,odb v spef): $(BUILD)/twill_rdu_eco/final.%: $(BUILD)/twill_rdu/final.%
 	@mkdir -p $(@D)
 	cp -p $< $@
 
+# RELEASE 1.2 TOP
+# Release 1.2 places the spine's spares in release 1.1's top and routes their tie nets.
+$(BUILD)/twill_rdu_eco12/eco.stamp: $(BUILD)/twill_rdu_eco/final.odb $(BUILD)/rdu_part_eco12/views/rdu_part_slow.lib \
+    flow/common.tcl flow/twill_rdu/config.tcl \
+    flow/checks.tcl flow/eco.tcl flow/spares.tcl flow/twill_rdu/spares.tcl $(SDC_SOURCES) FORCE
+	$(update_stamp)
+$(BUILD)/twill_rdu_eco12/eco_final.stamp: $(BUILD)/twill_rdu_eco12/eco_route.odb $(BUILD)/rdu_part_eco12/views/rdu_part.lef \
+    flow/common.tcl flow/twill_rdu/config.tcl flow/checks.tcl flow/eco_final.tcl $(SDC_SOURCES) FORCE
+	$(update_stamp)
+$(addprefix $(BUILD)/twill_rdu_eco12/final.,def v spef): $(BUILD)/twill_rdu_eco12/final.odb ;
+
+# Names kept from release 1.1.
+ECO_SOURCE := $(ECO_SOURCE_eco)
+ECO_PART := $(ECO_PART_eco)
+ECO_TOP := $(ECO_TOP_eco)
+ECO_RTL := $(ECO_RTL_eco)
+ECO_TOP_RTL := $(ECO_TOP_RTL_eco)
+.PHONY: eco-source eco-rdu_part eco-twill_rdu eco eco12-source eco12
+eco-source: source-eco
+eco-rdu_part: part-eco
+eco-twill_rdu: top-eco
+eco: part-eco top-eco eco-lef-diff
+eco12-source: source-eco12
+eco12: part-eco12 top-eco12 eco12-lef-diff
+
 # ABSTRACT
-# The partition's pins and outline do not change, so its abstract must equal release 1.0's, with which the
-# top was built.
+# The partition's pins and outline do not change, so release 1.1's abstract must equal release 1.0's, with
+# which the top was built. Release 1.2's spares add tie nets inside the partition, which can change the
+# abstract's obstructions but never its pins or size.
 # The top's floorplan read the placed abstract, which lacks only the implant layers of the clock tree's
 # cells, so pins and size are compared with it outside the obstructions.
 lef_without_obstructions = sed '/^ *OBS/,/^ *END/d' $(1)
 
 ECO_LEF ?= $(ECO_PART)/views/rdu_part.lef
+ECO12_LEF ?= $(ECO_PART_eco12)/views/rdu_part.lef
 
+# $(call lef_pins_diff,LEF,FOLDER)
+lef_pins_diff = $(call lef_without_obstructions,$(BUILD)/rdu_part/3_place.lef) > $(2)/placed_pins.lef && \
+  $(call lef_without_obstructions,$(1)) > $(2)/eco_pins.lef && \
+  { diff $(2)/placed_pins.lef $(2)/eco_pins.lef > $(2)/placed.diff \
+    || { echo "LEF FAIL: pins or size differ from the abstract that the top was built with"; exit 1; }; }
+
+.PHONY: eco-lef-diff eco12-lef-diff
 eco-lef-diff: $(ECO_LEF) $(BUILD)/rdu_part/views/rdu_part.lef $(BUILD)/rdu_part/3_place.lef
 	@mkdir -p $(ECO_PART)/lef_diff
 	@diff $(BUILD)/rdu_part/views/rdu_part.lef $(ECO_LEF) > $(ECO_PART)/lef_diff/final.diff \
 	  || { echo "LEF FAIL: the patched abstract differs from release 1.0's"; head $(ECO_PART)/lef_diff/final.diff; exit 1; }
-	@$(call lef_without_obstructions,$(BUILD)/rdu_part/3_place.lef) > $(ECO_PART)/lef_diff/placed_pins.lef
-	@$(call lef_without_obstructions,$(ECO_LEF)) > $(ECO_PART)/lef_diff/eco_pins.lef
-	@diff $(ECO_PART)/lef_diff/placed_pins.lef $(ECO_PART)/lef_diff/eco_pins.lef > $(ECO_PART)/lef_diff/placed.diff \
-	  || { echo "LEF FAIL: pins or size differ from the abstract that the top was built with"; exit 1; }
+	@$(call lef_pins_diff,$(ECO_LEF),$(ECO_PART)/lef_diff)
 	@echo "LEF PASS: $(ECO_LEF) equals release 1.0's final abstract, and its pins and size the placed one's"
 
-eco-rdu_part: $(ECO_PART)/final.gds $(ECO_PART)/views/rdu_part.lef
-eco-twill_rdu: $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/views/twill_rdu.lef
-eco: eco-rdu_part eco-twill_rdu eco-lef-diff
+eco12-lef-diff: $(ECO12_LEF) $(BUILD)/rdu_part/views/rdu_part.lef $(BUILD)/rdu_part/3_place.lef
+	@mkdir -p $(ECO_PART_eco12)/lef_diff
+	@$(call lef_without_obstructions,$(BUILD)/rdu_part/views/rdu_part.lef) > $(ECO_PART_eco12)/lef_diff/final_pins_1.0.lef
+	@$(call lef_without_obstructions,$(ECO12_LEF)) > $(ECO_PART_eco12)/lef_diff/final_pins.lef
+	@diff $(ECO_PART_eco12)/lef_diff/final_pins_1.0.lef $(ECO_PART_eco12)/lef_diff/final_pins.lef \
+	  > $(ECO_PART_eco12)/lef_diff/final.diff \
+	  || { echo "LEF FAIL: pins or size of the abstract differ from release 1.0's"; head $(ECO_PART_eco12)/lef_diff/final.diff; exit 1; }
+	@$(call lef_pins_diff,$(ECO12_LEF),$(ECO_PART_eco12)/lef_diff)
+	@diff $(BUILD)/rdu_part/views/rdu_part.lef $(ECO12_LEF) > $(ECO_PART_eco12)/lef_diff/obstructions.diff; \
+	  echo "obstructions: $$(grep -c '^[<>]' $(ECO_PART_eco12)/lef_diff/obstructions.diff) lines differ from release 1.0's abstract"
+	@echo "LEF PASS: $(ECO12_LEF) has release 1.0's pins and size, in the final and the placed abstract"
 
 # FROZEN
-# The except list of the partition's [frozen] table follows the ECO: it is written from the start and final
-# DEF, and the configuration is committed with it.
-.PHONY: eco-frozen
+# The except lists of the [frozen] tables follow the ECO: they are written from the start and final DEF,
+# and the configurations are committed with them.
+.PHONY: eco-frozen eco12-frozen
 eco-frozen: $(BUILD)/rdu_part/final.def $(ECO_PART)/final.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(BUILD)/rdu_part/final.def $(ECO_PART)/final.def signoff/rdu_part-eco.toml
+eco12-frozen: $(ECO_PART)/final.def $(ECO_PART_eco12)/final.def $(ECO_TOP)/final.def $(ECO_TOP_eco12)/final.def \
+    scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_PART)/final.def $(ECO_PART_eco12)/final.def signoff/rdu_part-eco12.toml
+	python3 scripts/eco_frozen.py $(ECO_TOP)/final.def $(ECO_TOP_eco12)/final.def signoff/twill_rdu-eco12.toml
 
 # PROTOCOL MODELS
-# The models of release 1.1, run in the patched copy of the sources.
-.PHONY: model-eco
-model-eco: $(ECO_SOURCE)/applied
+# The models of each release, run in its patched copy of the sources.
+.PHONY: model-eco model-eco12
+model-eco: source-eco
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f model/model.mk model
+model-eco12: source-eco12
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE_eco12) -f model/model.mk model
 
 # BAD INPUTS
 # The abstract check must fail on an abstract with one pin moved by a track, and the patch tool on a
@@ -146,7 +224,46 @@ check-bad-eco: $(ECO_PART)/views/rdu_part.lef $(BUILD)/rdu_part/final.v $(ECO_PA
 	  moved=text[:found.start(1)] + "%.3f" % (float(found.group(1)) + 0.054) + text[found.end(1):]; \
 	  open(sys.argv[2], "w").write(moved)' $(ECO_PART)/views/rdu_part.lef $(ECO_CASES)/pin_moved.lef
 	@$(call must_fail,$(MAKE) --no-print-directory eco-lef-diff ECO_LEF=$(ECO_CASES)/pin_moved.lef,$(ECO_CASES)/lef.log,LEF FAIL)
+	@$(call must_fail,$(MAKE) --no-print-directory eco12-lef-diff ECO12_LEF=$(ECO_CASES)/pin_moved.lef,$(ECO_CASES)/lef12.log,LEF FAIL)
 	@mkdir -p $(ECO_CASES)/patch
 	@$(call must_fail,python3 scripts/eco_cones.py --routed $(BUILD)/rdu_part/final.v --new $(ECO_PART)/synth.v \
 	  --top rdu_part --lef $(ECO_LEFS) --lib $(ECO_LIBS) --registers 'u_ingress.*' --work $(ECO_CASES)/patch \
 	  --tcl $(ECO_CASES)/patch/patch.tcl --report $(ECO_CASES)/patch/patch.txt,$(ECO_CASES)/patch.log,change but are not listed)
+
+# SPARES
+# Release 1.2's spares by set, type and place at each level, for a later metal fix, and the check that every
+# logic cell and control register has a set within the level's distances. The settings are read from the
+# level's flow settings, so the check holds the layout to what placed it.
+spare_setting = $(shell sed -n 's/^set spare_$(2) *\([0-9.]*\).*/\1/p' flow/$(1)/spares.tcl)
+spare_prefixes = $(shell sed -n '/^set spare_control_prefixes {/,/^}/p' flow/$(1)/spares.tcl | grep -v '[{}]')
+SPARE_MIX := $(shell sed -n '/^set spare_mix {/,/^}/p' flow/spares.tcl | grep -v '[{}]' | awk '{printf "%s%s=%s", sep, $$1, $$3; sep=","}')
+SPARE_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+
+# $(call spare_check,LEVEL,DEF,CSV)
+spare_check = python3 scripts/spare_list.py --def $(2) --design $(1) --lef $(SPARE_LEFS) --lib $(SPARE_LIBS) \
+  --core-distance $(call spare_setting,$(1),core_distance) --control-distance $(call spare_setting,$(1),control_distance) \
+  --control-prefixes $(call spare_prefixes,$(1)) --mix $(SPARE_MIX) --csv $(3)
+
+.PHONY: spares check-bad-spares
+spares: $(ECO_PART_eco12)/final.def $(ECO_TOP_eco12)/final.def scripts/spare_list.py flow/spares.tcl \
+    flow/rdu_part/spares.tcl flow/twill_rdu/spares.tcl
+	@$(call spare_check,rdu_part,$(ECO_PART_eco12)/final.def,$(ECO_PART_eco12)/spares.csv) | tee $(ECO_PART_eco12)/spares.txt
+	@$(call spare_check,twill_rdu,$(ECO_TOP_eco12)/final.def,$(ECO_TOP_eco12)/spares.csv) | tee $(ECO_TOP_eco12)/spares.txt
+
+# The check must fail on a layout with one set taken out, and on release 1.1's, which has none.
+check-bad-spares: $(ECO_PART_eco12)/final.def $(ECO_PART)/final.def scripts/spare_list.py
+	@mkdir -p $(ECO_CASES)
+	@sed -E '/^ *- spare_23_[a-z0-9_]+ [A-Za-z0-9]+_ASAP7_75t_R /d' $(ECO_PART_eco12)/final.def > $(ECO_CASES)/no_set_23.def
+	@$(call must_fail,$(call spare_check,rdu_part,$(ECO_CASES)/no_set_23.def,$(ECO_CASES)/no_set_23.csv),$(ECO_CASES)/spares_set.log,SPARES FAIL)
+	@$(call must_fail,$(call spare_check,rdu_part,$(ECO_PART)/final.def,$(ECO_CASES)/none.csv),$(ECO_CASES)/spares_none.log,SPARES FAIL)
+
+# PICTURES
+# Each level's GDS of release 1.2 with its spare sets marked.
+IMAGE_SIZE_rdu_part := 800 506
+IMAGE_SIZE_twill_rdu := 600 737
+doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png: doc/images/%_spares.png: $(BUILD)/%_eco12/final.gds \
+    scripts/spares_image.py | spares
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$< -rd spares_csv=$(BUILD)/$*_eco12/spares.csv \
+	  -rd image_file=$@ -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
+images: doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png

@@ -1,22 +1,29 @@
 # RELEASE
-# make handoff writes release 1.1: the patched partition and release 1.0's top, with the views that the
-# ECO wrote. HANDOFF_RELEASE=1.0 writes release 1.0's layouts into a folder of their own.
-HANDOFF_RELEASE ?= 1.1
+# make handoff writes release 1.2: both levels of its ECO, with the views that the ECO wrote.
+# HANDOFF_RELEASE=1.1 and 1.0 write the earlier releases into folders of their own.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF := $(BUILD)/handoff_1.0
 LEVEL_DIR_rdu_part := $(BUILD)/rdu_part
 LEVEL_DIR_twill_rdu := $(BUILD)/twill_rdu
 HANDOFF_CONFIG_rdu_part := signoff/rdu_part.toml
 HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu.toml
-HANDOFF_STAMPS := $(BUILD)
-else
-HANDOFF := $(BUILD)/handoff
-LEVEL_DIR_rdu_part := $(BUILD)/rdu_part_eco
-LEVEL_DIR_twill_rdu := $(BUILD)/twill_rdu_eco
+HANDOFF_STAGES := 'gds/*=gds' 'lef/*=final_views' 'lib/*.lib=final_views' 'netlist/*=final' 'spef/*=final'
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF := $(BUILD)/handoff_1.1
+LEVEL_DIR_rdu_part := $(ECO_PART_eco)
+LEVEL_DIR_twill_rdu := $(ECO_TOP_eco)
 HANDOFF_CONFIG_rdu_part := signoff/rdu_part-eco.toml
 HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu-eco.toml
-# The ECO's stages keep stamps of other names, so the manifest gives no input hashes for release 1.1.
-HANDOFF_STAMPS := $(BUILD)/no_stamps
+# The top's netlist and parasitics are copies of release 1.0's, whose final stage has no stamp here.
+HANDOFF_STAGES := 'gds/*=gds' 'lef/*=views' 'lib/*.lib=views' 'netlist/*=eco_final' 'spef/*=eco_final'
+else
+HANDOFF := $(BUILD)/handoff
+LEVEL_DIR_rdu_part := $(ECO_PART_eco12)
+LEVEL_DIR_twill_rdu := $(ECO_TOP_eco12)
+HANDOFF_CONFIG_rdu_part := signoff/rdu_part-eco12.toml
+HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu-eco12.toml
+HANDOFF_STAGES := 'gds/*=gds' 'lef/*=views' 'lib/*.lib=views' 'netlist/*=eco_final' 'spef/*=eco_final'
 endif
 HANDOFF_BLOCK_LIBS_rdu_part :=
 HANDOFF_BLOCK_LIBS_twill_rdu := $(LEVEL_DIR_rdu_part)/views/rdu_part_slow.lib
@@ -208,12 +215,11 @@ $(HANDOFF)/timing/flat_timing.txt $(HANDOFF)/budgets/slots.txt &: $(HANDOFF_FLAT
 
 # MANIFEST
 # Rewritten on every run, because it names the commit.
-HANDOFF_STAGES := 'gds/*=gds' 'lef/*=final_views' 'lib/*.lib=final_views' 'netlist/*=final' 'spef/*=final' \
-  'lib/sram_arcs.txt=handoff_sram_arcs' 'sdc/*=handoff_sdc' 'budgets/*.sdc=handoff_sdc' 'budgets/slots.txt=handoff_flat' \
-  'timing/*=handoff_flat'
+HANDOFF_STAGES += 'lib/sram_arcs.txt=handoff_sram_arcs' 'sdc/*=handoff_sdc' 'budgets/*.sdc=handoff_sdc' \
+  'budgets/slots.txt=handoff_flat' 'timing/*=handoff_flat'
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	@python3 scripts/handoff_manifest.py --root $(HANDOFF) --build $(HANDOFF_STAMPS) --levels "$(LEVELS)" --skip work \
+	@python3 scripts/handoff_manifest.py --root $(HANDOFF) $(foreach level,$(LEVELS),--stamps $(level)=$(LEVEL_DIR_$(level))) --skip work \
 	  $(addprefix --stage ,$(HANDOFF_STAGES)) --output $@
 
 handoff: $(HANDOFF)/manifest.txt $(HANDOFF_CHECKS)
@@ -229,20 +235,24 @@ doc/images/twill_rdu_gds.png: $(HANDOFF)/gds/twill_rdu.gds scripts/handoff_image
 
 images: doc/images/twill_rdu_gds.png
 
-# BUDGETS OF THE TWO RELEASES
-# Release 1.1 must keep release 1.0's port budgets. Each delay counts from the register nearest the mean
-# clock arrival, which the ECO's cells can move to a neighbour, so that reference is left out of the diff.
+# BUDGETS OF THE RELEASES
+# Releases 1.1 and 1.2 must keep release 1.0's port budgets. Each delay counts from the register nearest the
+# mean clock arrival, which the ECO's cells can move to a neighbour, so that reference is left out of the diff.
+# BUDGET_RELEASE names the hand-off folder that is compared.
 .PHONY: handoff-budget-diff
+BUDGET_RELEASE ?= $(BUILD)/handoff
+BUDGET_DIFF := $(BUDGET_RELEASE)/work/budget_diff
 without_reference = grep -v '^\#' $(1) | sed 's/-reference_pin \[get_pins {[^}]*}\] //'
 handoff-budget-diff:
-	@mkdir -p $(BUILD)/handoff/work/budget_diff
-	@for file in $(BUILD)/handoff/budgets/rdu_part_*.sdc; do \
+	@mkdir -p $(BUDGET_DIFF)
+	@ls $(BUDGET_RELEASE)/budgets/rdu_part_*.sdc > /dev/null || { echo "BUDGETS FAIL: no budgets in $(BUDGET_RELEASE)"; exit 1; }
+	@for file in $(BUDGET_RELEASE)/budgets/rdu_part_*.sdc; do \
 	  name=$$(basename $$file); other=$(BUILD)/handoff_1.0/budgets/$$name; \
 	  [ -f $$other ] || { echo "BUDGETS FAIL: no $$other, run make handoff HANDOFF_RELEASE=1.0"; exit 1; }; \
-	  $(call without_reference,$$file) > $(BUILD)/handoff/work/budget_diff/$$name.1.1; \
-	  $(call without_reference,$$other) > $(BUILD)/handoff/work/budget_diff/$$name.1.0; \
-	  diff $(BUILD)/handoff/work/budget_diff/$$name.1.1 $(BUILD)/handoff/work/budget_diff/$$name.1.0 > /dev/null \
+	  $(call without_reference,$$file) > $(BUDGET_DIFF)/$$name.release; \
+	  $(call without_reference,$$other) > $(BUDGET_DIFF)/$$name.1.0; \
+	  diff $(BUDGET_DIFF)/$$name.release $(BUDGET_DIFF)/$$name.1.0 > /dev/null \
 	    || { echo "BUDGETS FAIL: $$file differs from $$other"; exit 1; }; \
-	  echo "$$name: $$(grep -c '^set_' $(BUILD)/handoff/work/budget_diff/$$name.1.1) statements equal to release 1.0's"; \
+	  echo "$$name: $$(grep -c '^set_' $(BUDGET_DIFF)/$$name.release) statements equal to release 1.0's"; \
 	done
-	@echo "BUDGETS PASS: release 1.1 keeps release 1.0's port budgets"
+	@echo "BUDGETS PASS: $(BUDGET_RELEASE) keeps release 1.0's port budgets"
