@@ -10,13 +10,20 @@ read_sdc constraints/twill_rdu_func.sdc
 
 # SINK ARRIVALS
 # Late arrivals at every register and SRAM clock pin, with the late derate of the constraints.
+# A spare flop has its clock pin on a tie cell, so it has no arrival and is counted apart.
 set arrivals {}
 set unclocked {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $late] || abs($late) > 1e6} {
-    lappend unclocked $name
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied
+    } else {
+      lappend unclocked $name
+    }
     continue
   }
   set group spine
@@ -121,6 +128,7 @@ foreach name $::bare_nets {
   }
 }
 puts "clock nets without parasitics: [llength $bare_clock_nets]"
+puts "register clock pins tied low (spare flops): $tied"
 
 # VERDICT
 set failures {}

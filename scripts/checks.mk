@@ -172,7 +172,7 @@ clock_check = mkdir -p $(2) && { \
     PARTITION_TREE_BUDGET=$(PARTITION_TREE_BUDGET) PARTITION_SKEW_BUDGET=$(PARTITION_SKEW_BUDGET) \
     SPINE_MATCH_BUDGET=$(SPINE_MATCH_BUDGET) \
     $(call check_timer,scripts/check_clock.tcl,$(2)/clock.log); status=$$?; \
-  grep -E '^(clock port|timer: |(clock )?nets without parasitics|[^ ]+\.def: )' $(2)/clock.log; \
+  grep -E '^(clock port|timer: |(clock )?nets without parasitics|register clock pins tied|[^ ]+\.def: )' $(2)/clock.log; \
   sed -n '/^no clock tree/p; /^group /,/^skew /p' $(2)/clock.log; grep -E -A5 '^Error' $(2)/clock.log; \
   $(call check_verdict,CLOCK,$(2)/clock.log) && [ $$status -eq 0 ]; }
 

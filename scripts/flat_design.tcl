@@ -146,6 +146,9 @@ foreach line [split $annotation "\n"] {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
     set driver 1
   } else {
     set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
