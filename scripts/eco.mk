@@ -17,9 +17,10 @@ ECO_SPARES_eco := 0
 ECO_PATCHES_eco12 := eco/release_1_1.patch eco/release_1_2.patch
 ECO_BASE_PART_eco12 := $(BUILD)/rdu_part_eco
 ECO_BASE_TOP_eco12 := $(BUILD)/twill_rdu_eco
-# Synthesis of the patched RTL also gives bit 2 of each continuation offset another form of its enable
-# logic, equal on every state that the formatter reaches but not gate for gate, so the patch carries that
-# cone in too and the final netlist pairs with the new one register by register.
+# Synthesis of the patched RTL gives bit 2 of each continuation offset another form of its enable logic,
+# which the patch tool's sweep does not pair with the routed gates, so it would stop on them as unlisted.
+# Listed, they are walked gate by gate, found equal and left as built (the patch rewires no pin of theirs),
+# and the sign-off equivalence check proves them equal to the new netlist.
 ECO_REGISTERS_eco12 := u_egress.older* u_formatter.g_channel*.continuation_offset*
 ECO_SPARES_eco12 := 1
 
@@ -246,10 +247,13 @@ spare_check = python3 scripts/spare_list.py --def $(2) --design $(1) --lef $(SPA
   --control-prefixes $(call spare_prefixes,$(1)) --mix $(SPARE_MIX) --csv $(3)
 
 .PHONY: spares check-bad-spares
-spares: $(ECO_PART_eco12)/final.def $(ECO_TOP_eco12)/final.def scripts/spare_list.py flow/spares.tcl \
-    flow/rdu_part/spares.tcl flow/twill_rdu/spares.tcl
-	@$(call spare_check,rdu_part,$(ECO_PART_eco12)/final.def,$(ECO_PART_eco12)/spares.csv) | tee $(ECO_PART_eco12)/spares.txt
-	@$(call spare_check,twill_rdu,$(ECO_TOP_eco12)/final.def,$(ECO_TOP_eco12)/spares.csv) | tee $(ECO_TOP_eco12)/spares.txt
+$(BUILD)/rdu_part_eco12/spares.csv $(BUILD)/twill_rdu_eco12/spares.csv: $(BUILD)/%_eco12/spares.csv: \
+    $(BUILD)/%_eco12/final.def scripts/spare_list.py flow/spares.tcl flow/%/spares.tcl
+	@$(call spare_check,$*,$<,$@.new) > $(@:.csv=.txt) || { cat $(@:.csv=.txt); rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+spares: $(BUILD)/rdu_part_eco12/spares.csv $(BUILD)/twill_rdu_eco12/spares.csv
+	@cat $(BUILD)/rdu_part_eco12/spares.txt $(BUILD)/twill_rdu_eco12/spares.txt
 
 # The check must fail on a layout with one set taken out, and on release 1.1's, which has none.
 check-bad-spares: $(ECO_PART_eco12)/final.def $(ECO_PART)/final.def scripts/spare_list.py
@@ -263,7 +267,7 @@ check-bad-spares: $(ECO_PART_eco12)/final.def $(ECO_PART)/final.def scripts/spar
 IMAGE_SIZE_rdu_part := 800 506
 IMAGE_SIZE_twill_rdu := 600 737
 doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png: doc/images/%_spares.png: $(BUILD)/%_eco12/final.gds \
-    scripts/spares_image.py | spares
+    $(BUILD)/%_eco12/spares.csv scripts/spares_image.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$< -rd spares_csv=$(BUILD)/$*_eco12/spares.csv \
 	  -rd image_file=$@ -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
 images: doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png

@@ -23,7 +23,9 @@ LEVEL_DIR_rdu_part := $(ECO_PART_eco12)
 LEVEL_DIR_twill_rdu := $(ECO_TOP_eco12)
 HANDOFF_CONFIG_rdu_part := signoff/rdu_part-eco12.toml
 HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu-eco12.toml
-HANDOFF_STAGES := 'gds/*=gds' 'lef/*=views' 'lib/*.lib=views' 'netlist/*=eco_final' 'spef/*=eco_final'
+HANDOFF_STAGES := 'gds/*=gds' 'lef/*=views' 'lib/*.lib=views' 'netlist/*=eco_final' 'spef/*=eco_final' \
+  'spares/*=spare_list'
+HANDOFF_SPARES := 1
 endif
 HANDOFF_BLOCK_LIBS_rdu_part :=
 HANDOFF_BLOCK_LIBS_twill_rdu := $(LEVEL_DIR_rdu_part)/views/rdu_part_slow.lib
@@ -60,6 +62,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/spef/$(level).sp
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(HANDOFF)/lib/$(level)_$(corner).lib,$(LEVEL_DIR_$(level))/views/$(level)_$(corner).lib))))
 $(eval $(call handoff_copy,$(HANDOFF)/netlist/rdu_part.v,$(LEVEL_DIR_rdu_part)/final.v))
+# The spares of release 1.2 by set, type and place, for a fix in metal alone.
+$(if $(HANDOFF_SPARES),$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/spares/$(level).csv,$(LEVEL_DIR_$(level))/spares.csv))))
 
 # The final views write one Liberty file a corner beside the abstract.
 $(foreach level,$(LEVELS),$(foreach corner,typical fast,\
