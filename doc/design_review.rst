@@ -222,14 +222,16 @@ bench test of that note's table (P1 to P6).
        upstream counts every open read as closed at a reset.
      - P4 (open in the bench); ``reset``
 
-Release 1.1
------------
+Release 1.1 and 1.2
+-------------------
 
 The change of release 1.1 (a retry at the end of the table goes soft at
 ``LAST_STEP``) was worked through the plan and the bench in the same way. It
 adds no unit and no port, so the floorplan, clock and power plans are
 unchanged. The request to bound the egress order found one fault in the
-released design.
+released design (E1), which release 1.2 fixes. Deriving the bound for every
+``egr_ready`` pattern in release 1.2 showed that release 1.1's bound was too
+low (E3).
 
 .. list-table::
    :header-rows: 1
@@ -247,13 +249,25 @@ released design.
        leaves ahead of B, and again each time that buffer refills first, so
        B's wait is not bounded.
      - serious
-     - None in release 1.1: the change request froze the egress logic. The
-       interface states the order and the bound of 24 maps for a held
-       ``egr_ready`` only. Writing the partition's record of the older
-       buffer whenever a map finishes, from both buffers' states, would fix
-       it.
-     - ``egress_order`` (held ``egr_ready``); the back-pressure case was
-       seen in a scratch run only
+     - Fixed in release 1.2: the partition writes its record of the older
+       buffer on every finish, from both buffers' states. Release 1.1 left
+       the egress logic as it was and stated the order for a held
+       ``egr_ready`` only.
+     - ``egress_backpressure``, which fails on release 1.1's sources and
+       passes on release 1.2's; ``egress_order`` (held ``egr_ready``)
+   * - E3
+     - Every channel is saturated and ``egr_ready`` has one-cycle gaps. A
+       map of partition 3 waits behind 32 other maps, one more than a bound
+       that counts one round of the south arbiter per map ahead.
+     - moderate
+     - The bound of release 1.1 (24 maps, held ``egr_ready``) left out the
+       maps ahead of the map that the partition reads at the finish, the map
+       booked while a partition's next first beat is on its way, and the
+       middle station's own arbiter. Release 1.2 states 35 maps for
+       partitions 0, 1, 4 and 5 and 125 for the partitions behind the
+       station, derived from all three arbiters. The arbiters are unchanged.
+     - ``egress_backpressure`` at seed 4 (32 maps, partition 3); the bench
+       holds every map to the bound of its partition
    * - E2
      - ``LAST_STEP`` is written below a stored shift-history entry or
        ``DEFAULT_STEP``, and a first failure takes that step.

@@ -762,6 +762,94 @@ spine ends, which makes 136 chains at the block. We number them 0 to 7 for the
 top chains and 8 + 16p + c for chain c of part p. The chains of rows 2 and 3
 and top chains 4 to 7 leave on the north edge, the rest on the south edge.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare gates, so that a fix after the base
+layers are fixed can be made in metal alone. A spare set holds what the fixes
+of release 1.1 used and what a metal fix most often needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count a set
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AO21x1``, ``AO32x1``, ``XOR2x1``
+     - 1 each
+   * - ``SDFHx1`` (scan flop)
+     - 1
+   * - ``TIELOx1``
+     - 1, holding every spare input of the set low
+
+All are RVT, like most of the logic. Outputs are left open, the cells are
+``dont_touch``, and the spare flop's clock pin is tied like its other inputs,
+so it stays out of the clock tree and the scan chains.
+
+The spacing follows from timing. A spare 20 um from the logic it joins adds at
+most about 40 um of M2 and M3 to the patched path, about 7 fF or 20 ps at SS,
+which fits inside the partition's worst slack of about 33 ps in the flow's own
+reading. The control units sit on the tightest paths (ingress to scheduler),
+so their registers get a set within half that distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - every logic cell
+     - every control register
+     - control units
+   * - partition
+     - 20 um
+     - 10 um
+     - scheduler, ingress (contexts and retries), egress
+   * - spine
+     - 30 um
+     - 10 um
+     - both map arbiters, the handshake registers of egress, station and
+       ingress
+
+The spine's worst path has about 50 ps left and its long nets run on M4 to
+M7, so 30 um serves there. Its logic lies in the 40 um spine and the 5 um edge
+strips, where 20 um would take about 70 sets instead of 44.
+
+The sets are chosen by a greedy cover on the routed layout, control registers
+first, and placed in free sites with every existing cell held. The cover is
+built 1.5 um inside each distance, since legalisation spreads a set's 5 um of
+cells and moves its centre. The partition's control registers include the
+2,560 tag-slot registers of the ingress, which is why most of its sets come
+from the control pass. The cost, with leakage taken from the slow corner's
+Liberty (about 14 times the typical corner's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sets
+     - cells
+     - area
+     - leakage at SS
+   * - partition
+     - 73
+     - 949
+     - 102.2 um2
+     - 1.56 uW
+   * - spine
+     - 44
+     - 572
+     - 61.6 um2
+     - 0.94 uW
+
+Against the partition's 4,350 um2 of cells that is 2.3% of the area. Taken at
+the typical corner of the sign-off power figure, where the partition leaks
+0.81 mW, the spares leak about a fourteenth of their SS figure, near 0.1 uW,
+well below 0.1% of it. ``make spares`` lists every spare by
+set, type and place (``spares.csv`` beside each level's final layout) and
+checks both distances on the final DEF.
+
 Not in this version
 -------------------
 

@@ -267,6 +267,26 @@ path met.
      - 0 (the incremental route of 530 nets added no congestion marker)
      - 0
      - 10,718
+   * - part-eco12
+     - rdu_part
+     - release 1.2 ECO on part-eco (egress fix and 73 spare sets) to GDS and
+       views, whole sign-off run
+     - +33.2 (sign-off +41.6)
+     - 0
+     - +11.4 (sign-off +10.0)
+     - 0 (incremental route of 112 nets)
+     - 0
+     - 10,821
+   * - top-eco12
+     - twill_rdu
+     - release 1.2 ECO on top-leaf (44 spare sets) with part-eco12 in its
+       slots, GDS and views, whole sign-off run
+     - +50.5 (sign-off +44.9)
+     - 0
+     - +6.5 (sign-off +7.9)
+     - 0 (incremental route of 44 nets)
+     - 0
+     - 159,275
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -330,6 +350,12 @@ with their full outline). The records:
   the timing before and after (part-eco, with top-leaf unchanged).
 - ``release_1_1.rst``: the release run of 1.1 from a clean clone (part-eco in
   top-leaf), its verdicts and the README's figures against it.
+- ``eco_release_1_2.rst``: the egress order fix and the spares of release
+  1.2, made as an ECO on release 1.1's layouts, the bench run that shows the
+  fault and the fix, the map bound, the cells and nets touched, the timing
+  before and after, and what failed on the way (part-eco12, top-eco12).
+- ``release_1_2.rst``: the release run of 1.2 from a clean clone (part-eco12,
+  top-eco12), its verdicts and the README's figures against it.
 
 Stage times
 -----------
