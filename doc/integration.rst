@@ -9,17 +9,21 @@ Twill-RDU interface, and the port and clock budgets are derived in Timing
 budgets. These notes give what the chip needs to place, feed, clock, test
 and time the block.
 
-Release 1.1 keeps the top layout of run top-leaf and puts run part-eco in its
-slots: an ECO of run part-leaf whose pins, outline, clock tree and placement
-are unchanged (run record ECO of release 1.1). Figures that the ECO moves
-(timing inside and across the levels, the ports of each slot, the clock
-arrivals in flat timing) were measured again in the release run of 1.1, in a
-clean clone of commit f9caa3f, and name part-eco. The other figures are those
-of part-leaf and top-leaf, which the ECO keeps, from one ``make signoff`` in a
-clean clone of commit 744e9f5. The hand-off views and flat timing come from
-``make handoff`` in the release run of 1.1 (run record Release 1.1). Each
-table names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF
-0.77 V and 0 C.
+Release 1.2 is an ECO on release 1.1: run part-eco12 changes the egress
+logic of run part-eco and adds spare cells, and run top-eco12 adds spare
+cells to the top of run top-leaf, with part-eco12 in its slots. Pins,
+outline, clock tree and placement of both levels are release 1.1's (run
+record ECO of release 1.2). Release 1.1 put run part-eco, an ECO of run
+part-leaf, into top-leaf in the same way. Figures are given from the run that
+last moved them: release 1.2 moves setup by 0.2 ps at most and hold by less
+than 0.1 ps, the spine's clock means by 0.1 ps, and nothing else in these
+notes, so the tables of release 1.1 (part-eco, from a clean clone of commit
+f9caa3f) stand where they name no release 1.2 run. The other figures are those
+of part-leaf and top-leaf, from one ``make signoff`` in a clean clone of
+commit 744e9f5. The hand-off views and flat timing come from ``make
+handoff`` in the release run of 1.2 (run record Release 1.2). Each table
+names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and
+0 C.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
@@ -45,6 +49,11 @@ table names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF
      - ``make signoff``, clean clone of commit f9caa3f
      - SIGNOFF PASS (``rdu_part-eco``, and ``twill_rdu-eco`` for top-leaf
        with part-eco)
+   * - part-eco12, top-eco12
+     - ``rdu_part``, ``twill_rdu``
+     - commit RELEASE_COMMIT, the ECO on part-eco and top-leaf
+     - ``make signoff``, clean clone of commit RELEASE_COMMIT
+     - SIGNOFF PASS (``rdu_part-eco12``, ``twill_rdu-eco12``)
 
 Placement
 ---------
@@ -853,3 +862,20 @@ Views
    * - port budgets
      - the partition's one budget set as an SDC, and the table of the eight
        slots in flat timing
+   * - spares
+     - every spare cell of both levels by set, type and place, for a fix in
+       metal alone (release 1.2)
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells (Twill-RDU plan, section Spare
+cells): 73 sets in each partition and 44 in the spine, each of two INVx2, two
+BUFx2, two NAND2x1, two NOR2x1, an AO21x1, an AO32x1, an XOR2x1 and an SDFHx1,
+with one TIELOx1 that holds every input of its set low. Every control register
+has a set within 10 um and every logic cell within 20 um (30 um in the spine)
+in run part-eco12 and top-eco12. The spares are ``dont_touch``, their outputs
+are open, and the spare flops' clock pins are tied low, so they stay out of
+the clock tree and the scan chains. A fix connects a spare by cutting its tie
+net in metal and routing to its pins. A spare flop needs a clock net routed to
+it as well, which adds a sink to the clock tree.

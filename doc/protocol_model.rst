@@ -376,3 +376,12 @@ test for the testbench.
      - a hard retry whose decoder report is a failure, then a pass
      - the die is released after each ``die_ready`` fall, the context is
        picked again, and it is freed by the pass
+
+Release 1.2
+-----------
+
+Release 1.2 changes the partition's egress and places spare cells. The models
+do not cover the egress, and its patch leaves them as release 1.1 has them.
+``make model-eco12`` runs them in release 1.2's patched copy of the sources:
+``rdu_messages`` reached the same 5,937,916 states in 124 s and
+``rdu_pipeline`` the same 180,329 states in 9 s, with no error.

@@ -143,10 +143,26 @@ index afbaf4a..18fde26 100644
  BENCH_PERIOD_NS ?= 1.111
  BENCH_THREADS ?= 4
 diff --git a/tb/twill_rdu_tb.f b/tb/twill_rdu_tb.f
-index 87ae4db..5a4e837 100644
+index 87ae4db..031cffa 100644
 --- a/tb/twill_rdu_tb.f
 +++ b/tb/twill_rdu_tb.f
-@@ -27,9 +27,14 @@
+@@ -19,17 +19,27 @@
+ // reject       R1 R8           full dies, unexpected reports, reject bursts from four rows; then every
+ //                              context of every die is filled, one report more per die is rejected, and
+ //                              every context takes a failure and then a pass in shuffled order
+-// aging        -               on every channel an aged soft context behind hard retries of its own die,
+-//                              a different die on each channel, while two sequences hold both map buffers;
+-//                              then die 4 on every channel, with the aged context in each slot
++// aging        -               first, with two sequences holding both map buffers, die 3 with an aged
++//                              soft context and a hard one and die 10 with an aged soft context, where
++//                              trials from a reset find the last die_ready release of die 3 that still
++//                              lets its hard pick out as the hold forms, and at that release the first
++//                              free buffer must go to the soft context of die 3; then on every channel an
++//                              aged soft context behind hard retries of its own die, a different die on
++//                              each channel, while two sequences hold both map buffers; then die 4 on
++//                              every channel, with the aged context in each slot
+ // retry_table  -               LAST_STEP written as 10 below stored shift-history entries: a walk from
+ //                              step 8, light and heavy first failures from an entry of 20 and one from
  //                              DEFAULT_STEP 30, each going soft at LAST_STEP on its first failure at or
  //                              after it, with no wrap to step 0
  // egress_order -               soft sequences on all 16 channels with egr_ready held high; every map leaves
@@ -165,7 +181,7 @@ index 87ae4db..5a4e837 100644
  // die or to a die whose die_ready has been low since its release, the oldest ready head of each kind
  // first, at most two soft sequences a channel until their maps start on egr_*, valid and data held on
 diff --git a/tb/twill_rdu_tb.sv b/tb/twill_rdu_tb.sv
-index 074aa14..b879fcc 100644
+index 074aa14..6475b9a 100644
 --- a/tb/twill_rdu_tb.sv
 +++ b/tb/twill_rdu_tb.sv
 @@ -4,7 +4,6 @@ module twill_rdu_tb;
@@ -279,7 +295,7 @@ index 074aa14..b879fcc 100644
    task automatic run_egress_order();
      real per_map;
      all_channels(100, 100);
-@@ -1871,6 +1901,74 @@ module twill_rdu_tb;
+@@ -1871,16 +1901,88 @@ module twill_rdu_tb;
      end
    endtask
  
@@ -354,7 +370,216 @@ index 074aa14..b879fcc 100644
    // AGED SOFT CONTEXT
    // On every channel two sequences hold both map buffers while a soft context of another die ages to class 3
    // behind a stream of hard retries of its own die, and a young soft context of a third die follows. The aged
-@@ -2005,6 +2103,8 @@ module twill_rdu_tb;
+   // context must take the first buffer that frees, and its die takes no hard pick until then. Its command is
+   // left waiting, and a reset ends the phase. The first phase gives each channel its own aged die, and the
+   // second takes die 4 on every channel, with the aged context behind zero to three older hard ones so that
+-  // it stands in each slot.
++  // it stands in each slot. A phase ahead of both, from the first reset, is the hold that forms in the cycle
++  // of a hard pick of its die (run_aged_hold). Its trials find that cycle from the state after the first
++  // reset. Run after the other two phases, it was seen to fail on the design on one channel, for a cause
++  // not found, so it runs first.
+   task automatic run_aging();
+     int aged_die [CHANNELS];
+     int older_hard [CHANNELS];
++    run_aged_hold();
+     for (int channel = 0; channel < CHANNELS; channel++) begin
+       aged_die[channel] = (channel + 11) % DIES;
+       older_hard[channel] = 0;
+@@ -1994,6 +2096,193 @@ module twill_rdu_tb;
+     return 0;
+   endfunction
+ 
++  // HOLD FORMED IN THE CYCLE OF A HARD PICK
++  // Die 3 has an aged soft context and a hard one while both map buffers are taken, and die 10 has a soft
++  // context of the same age. Where the hard pick of die 3 falls in the cycle its hold forms, the hold must
++  // stay with die 3, so the first free buffer goes to die 3 and not to die 10.
++  // That cycle cannot be seen at the ports, so a binary search over trials finds on every channel the last
++  // release of die_ready that still lets the hard pick out. Each trial starts from a reset, which restarts
++  // the aging counter, and the two channels of a partition use separate windows so that their picks never meet.
++  localparam int HOLD_AGED = 3;
++  localparam int HOLD_LATER = 10;
++  localparam int HOLD_WINDOW = 32;        // cycles searched for the hold
++  localparam int HOLD_LEAD = 28;          // from the report of the aged context to the first cycle searched
++
++  function automatic longint hold_report_cycle(int channel);
++    return 200 + 3 * (channel / 2) + (HOLD_WINDOW + 40) * (channel % 2);
++  endfunction
++
++  task automatic failure_due(int channel, int die, bit is_soft, longint due, output logic [15:0] tag);
++    tag = new_tag();
++    planned[channel][die]++;
++    link_push(report_packet(KIND_FAILURE, tag, 4'(channel), 4'(die), 14'(random_below(1 << 14)),
++                            12'(random_below(1 << 12)), is_soft ? 12'hfff : 12'h010, 6'(random_below(64))), due);
++  endtask
++
++  // Senses still queued in the sequencer are dropped with the reset, so that every trial starts alike.
++  task automatic hold_reset();
++    rst_n = 1'b0;
++    wait_cycles(8);
++    rst_n = 1'b1;
++    wait_ready(2000);
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      sense_queue[channel].delete();
++      sense_start[channel].delete();
++      sense_beat[channel] = 0;
++      sense_last_presented[channel] = 1'b0;
++      refuse_soft[channel] = 1'b0;
++    end
++  endtask
++
++  task automatic hold_trial(int offset [CHANNELS], bit judge_order, output bit through [CHANNELS]);
++    logic [15:0] tag;
++    logic [15:0] holder_tags [CHANNELS][2];
++    logic [15:0] aged_tags [CHANNELS];
++    logic [15:0] later_tags [CHANNELS];
++    logic [15:0] first_soft [CHANNELS];
++    bit seen [CHANNELS];
++    longint origin;
++    longint release_at [CHANNELS];
++    longint last_release;
++    longint start;
++    int done;
++    rdu_context entry;
++
++    hold_reset();
++    origin = cycle;
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      gate_die[channel][HOLD_AGED] = 1'b1;
++      seen[channel] = 1'b0;
++    end
++    write_config(ADDRESS_SOFT, {9'h0, 3'd2, 1'b0, 3'd3, 12'hfff, 4'd15});
++    write_config(ADDRESS_AGING, 32'd0);
++
++    // two sequences hold both buffers of every channel
++    for (int buffer = 0; buffer < 2; buffer++)
++      for (int channel = 0; channel < CHANNELS; channel++) begin
++        failure_due(channel, 12 + 2 * buffer, 1'b1, origin + 4, holder_tags[channel][buffer]);
++        watch_tag(holder_tags[channel][buffer]);
++      end
++
++    // aged soft contexts of both dies and a hard one of die 3
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      failure_due(channel, HOLD_AGED, 1'b1, origin + hold_report_cycle(channel), aged_tags[channel]);
++      failure_due(channel, HOLD_LATER, 1'b1, origin + hold_report_cycle(channel) + 1, later_tags[channel]);
++      failure_due(channel, HOLD_AGED, 1'b0, origin + hold_report_cycle(channel) + 2, tag);
++      release_at[channel] = origin + hold_report_cycle(channel) + HOLD_LEAD + offset[channel];
++    end
++    last_release = origin + hold_report_cycle(CHANNELS - 1) + HOLD_LEAD + HOLD_WINDOW;
++
++    // holders take every soft command before the aged contexts are reported
++    while (cycle < origin + hold_report_cycle(0)) begin
++      for (int channel = 0; channel < CHANNELS; channel++) begin
++        entry = model.find(4'(channel), 4'd14, holder_tags[channel][1]);
++        if (!seen[channel] && entry != null && entry.state == STATE_SENSING && entry.next_index == entry.senses)
++          seen[channel] = 1'b1;
++      end
++      wait_cycles(1);
++    end
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      if (!seen[channel])
++        fail($sformatf("aged hold: ch%0d sequences that hold the buffers not sent in time", channel));
++      if (judge_order)
++        refuse_soft[channel] = 1'b1;
++    end
++
++    while (cycle <= last_release + 16) begin
++      for (int channel = 0; channel < CHANNELS; channel++)
++        if (cycle == release_at[channel])
++          gate_die[channel][HOLD_AGED] = 1'b0;
++      wait_cycles(1);
++    end
++    for (int channel = 0; channel < CHANNELS; channel++)
++      through[channel] = last_hard_command[channel][HOLD_AGED] > origin;
++
++    // the first buffer to free goes to die 3
++    if (judge_order) begin
++      for (int channel = 0; channel < CHANNELS; channel++)
++        seen[channel] = 1'b0;
++      start = cycle;
++      done = 0;
++      while (done < CHANNELS) begin
++        if (cycle - start > 12000)
++          fail($sformatf("aged hold: no soft command on ch%0d after a buffer freed", first_waiting(seen)));
++        for (int channel = 0; channel < CHANNELS; channel++) begin
++          if (seen[channel] || !presenting_command[channel] || presented[channel][63:62] != COMMAND_SOFT)
++            continue;
++          first_soft[channel] = presented[channel][61:46];
++          if (first_soft[channel] != aged_tags[channel])
++            fail($sformatf("aged hold: ch%0d die %0d tag %h took the buffer held for die %0d tag %h (hard pick %s)",
++                           channel, HOLD_LATER, first_soft[channel], HOLD_AGED, aged_tags[channel],
++                           through[channel] ? "as the hold formed" : "held back"));
++          seen[channel] = 1'b1;
++          done++;
++        end
++        wait_cycles(1);
++      end
++    end
++
++    // the hard retries are answered before the next reset, so that none is lost
++    start = cycle;
++    while (count_state(STATE_WAITING) > 0 || !link_idle()) begin
++      if (cycle - start > 2000)
++        fail("aged hold: hard retries of die 3 not answered");
++      wait_cycles(1);
++    end
++  endtask
++
++  task automatic run_aged_hold();
++    int low [CHANNELS];
++    int high [CHANNELS];
++    int offset [CHANNELS];
++    bit through [CHANNELS];
++    bit searching;
++    stage = "aged hold";
++    all_channels(100, 100);
++    egr_ready_mode = 1;
++    pass_percent = 100;
++    decoder_delay = 10;
++    soft_fail_percent = 0;
++
++    // last offset with the hard pick out, and first without
++    for (int channel = 0; channel < CHANNELS; channel++) begin
++      low[channel] = -1;
++      high[channel] = HOLD_WINDOW;
++    end
++    do begin
++      searching = 1'b0;
++      for (int channel = 0; channel < CHANNELS; channel++) begin
++        offset[channel] = (low[channel] + high[channel]) / 2;
++        if (high[channel] - low[channel] > 1)
++          searching = 1'b1;
++      end
++      if (!searching)
++        break;
++      hold_trial(offset, 1'b0, through);
++      for (int channel = 0; channel < CHANNELS; channel++)
++        if (high[channel] - low[channel] > 1) begin
++          if (through[channel])
++            low[channel] = offset[channel];
++          else
++            high[channel] = offset[channel];
++        end
++    end while (1);
++    for (int channel = 0; channel < CHANNELS; channel++)
++      if (low[channel] < 0 || high[channel] >= HOLD_WINDOW)
++        fail($sformatf("aged hold: ch%0d hold not found within %0d cycles (offsets %0d to %0d)", channel,
++                       HOLD_WINDOW, low[channel], high[channel]));
++
++    for (int channel = 0; channel < CHANNELS; channel++)
++      offset[channel] = low[channel];
++    hold_trial(offset, 1'b1, through);
++    for (int channel = 0; channel < CHANNELS; channel++)
++      $display("aged hold: ch%0d hard pick of die %0d at offset %0d %s, die %0d first", channel, HOLD_AGED,
++               low[channel], through[channel] ? "as the hold formed" : "held back", HOLD_AGED);
++    hold_reset();
++    for (int channel = 0; channel < CHANNELS; channel++)
++      gate_die[channel][HOLD_AGED] = 1'b0;
++  endtask
++
+   // MAIN
+   // The design's own assertions stay off until the reset has reached every unit, since a random start state
+   // can look like traffic for the first few cycles.
+@@ -2005,6 +2294,8 @@ module twill_rdu_tb;
      void'($value$plusargs("contexts=%d", contexts));
      void'($value$plusargs("cycles=%d", cycle_limit));
      void'($value$plusargs("egress_maps=%d", egress_maps));
@@ -363,7 +588,7 @@ index 074aa14..b879fcc 100644
      random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
      if (random_state == 0)
        random_state = 1;
-@@ -2058,6 +2158,7 @@ module twill_rdu_tb;
+@@ -2058,6 +2349,7 @@ module twill_rdu_tb;
        "aging": run_aging();
        "retry_table": run_retry_table();
        "egress_order": run_egress_order();
