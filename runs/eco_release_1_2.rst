@@ -26,8 +26,9 @@ The new bench run ``egress_backpressure`` keeps two soft sequences going on
 every channel while ``egr_ready`` is random at 25, 50 and 75%, then low for
 200 to 2,000 cycles between highs of 100 to 600, then high with one-cycle
 gaps. Every map is checked for its channel order and for the map bound of its
-partition. On release 1.1's sources (partition RTL of release 1.1 with the
-release 1.2 bench) it fails on the order, in 3.3 s::
+partition. On release 1.1's RTL with release 1.2's bench and model (``make
+check-fault-1.1``, which passes only when the run fails so) it fails on the
+order, in 3.3 s::
 
   BENCH FAIL egress_backpressure: ch4 die 14 tag 0124 leaves ahead of the map
   of ch4 die 6 tag 0115, which finished earlier (cycle 6458, 10413) under

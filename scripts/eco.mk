@@ -271,3 +271,18 @@ doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png: doc/images/%_spa
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$< -rd spares_csv=$(BUILD)/$*_eco12/spares.csv \
 	  -rd image_file=$@ -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
 images: doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png
+
+# RELEASE 1.1'S EGRESS FAULT
+# The bench of release 1.2 on release 1.1's RTL: the back-pressure run must fail on the channel order.
+FAULT_BENCH := $(BUILD)/checks/cases/eco/fault_1_1
+.PHONY: check-fault-1.1
+check-fault-1.1: source-eco source-eco12
+	@mkdir -p $(FAULT_BENCH)
+	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module twill_rdu_tb -Mdir $(FAULT_BENCH) -o twill_rdu_tb \
+	  $(sort $(wildcard $(ECO_SOURCE_eco)/rtl/*.sv) $(wildcard $(ECO_SOURCE_eco)/macros/*.sv)) \
+	  $(ECO_SOURCE_eco12)/tb/icg_cell.sv $(addprefix $(ECO_SOURCE_eco12)/,$(BENCH_OWN)) > $(FAULT_BENCH)/build.log 2>&1 \
+	  || { tail -5 $(FAULT_BENCH)/build.log; exit 1; }
+	@$(call must_fail,$(FAULT_BENCH)/twill_rdu_tb +test=egress_backpressure +seed=1 +period_ns=1.111 \
+	  > $(FAULT_BENCH)/sim.log 2>&1; cat $(FAULT_BENCH)/sim.log; \
+	  grep -v '^- ' $(FAULT_BENCH)/sim.log | tail -n 1 | grep -qx 'BENCH PASS',$(FAULT_BENCH)/run.log,BENCH FAIL egress_backpressure.*leaves ahead)
