@@ -46,10 +46,19 @@ Contents
    * - ``timing``
      - ``flat_timing.txt`` and the path reports of each mode and corner
      - ``scripts/handoff_flat.tcl``
+   * - ``spares`` (release 1.2)
+     - ``LEVEL.csv``: every spare cell by set, type, master and place
+     - ``scripts/spare_list.py``
    * - (top)
      - ``manifest.txt``: every file with its sha256, size, stage, the hash
        of that stage's inputs and the commit
      - ``scripts/handoff_manifest.py``
+
+From release 1.2 the manifest takes the stamps of the stages that wrote each
+level's files, the ECO's stages included (``eco_final``, ``views``, ``gds``),
+so every copied view carries the hash of its stage's inputs. The hand-off
+steps keep no stamps and show ``-``. The numbers below are those of release
+1.0's hand-off.
 
 The manifest lists 59 files at commit 744e9f5 with a clean working tree.
 The top's GDS is the file that the top's sign-off run checked: its hash
