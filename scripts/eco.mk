@@ -142,6 +142,8 @@ $(BUILD)/twill_rdu_eco12/eco_final.stamp: $(BUILD)/twill_rdu_eco12/eco_route.odb
     flow/common.tcl flow/twill_rdu/config.tcl flow/checks.tcl flow/eco_final.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
 $(addprefix $(BUILD)/twill_rdu_eco12/final.,def v spef): $(BUILD)/twill_rdu_eco12/final.odb ;
+# The [frozen] start of release 1.2's top is release 1.1's top DEF.
+top-eco12: $(BUILD)/twill_rdu_eco/final.def
 
 # Names kept from release 1.1.
 ECO_SOURCE := $(ECO_SOURCE_eco)
