@@ -51,8 +51,8 @@ names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and
        with part-eco)
    * - part-eco12, top-eco12
      - ``rdu_part``, ``twill_rdu``
-     - commit RELEASE_COMMIT, the ECO on part-eco and top-leaf
-     - ``make signoff``, clean clone of commit RELEASE_COMMIT
+     - commit 56fb6a6, the ECO on part-eco and top-leaf
+     - ``make signoff``, clean clone of commit 56fb6a6
      - SIGNOFF PASS (``rdu_part-eco12``, ``twill_rdu-eco12``)
 
 Placement

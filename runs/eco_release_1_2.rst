@@ -227,6 +227,11 @@ for byte (``make eco12-lef-diff``): the abstract obstructs M1 to M6 over the who
 outline, and the spares' tie nets run on M1 to M6 (mostly M2) inside it, so
 the obstructions are unchanged too.
 
+The top's ``[frozen]`` start is release 1.1's top DEF, which the
+development build held from release 1.1. A clean ``make signoff`` did not
+write it, and the first release run stopped the top's ``frozen`` check on the
+missing file (``release_1_2.rst``); release 1.2's top target now writes it.
+
 In these runs the two configurations failed only the checks that compare
 with the records: ``record`` (no row of the new configurations in
 ``runs/signoff.csv`` yet) and, at the top, ``levels``, which reads the
