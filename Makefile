@@ -132,11 +132,11 @@ ci-flow: place-rdu_part check-floorplan-rdu_part
 CI_CORES ?= 14
 
 # CI places the partition only, so the top's early check reads its synthesized netlist. The function checks
-# run on the released design, release 1.2, whose sources are release 1.0's with the patches of 1.1 and 1.2.
-ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v eco12-source
+# run on the released design, release 1.3, whose sources are release 1.0's with the patches of 1.1, 1.2 and 1.3.
+ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v eco13-source eco13-rtl-diff
 	signoff run signoff/twill_rdu.toml --early $(BUILD)/twill_rdu/synth.v
-	signoff run signoff/rdu_part-eco12.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
-	signoff run signoff/twill_rdu-eco12.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
+	signoff run signoff/rdu_part-eco13.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
+	signoff run signoff/twill_rdu-eco13.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
 
 # GDS
 # The SRAM models of the kit have no layout, so their cells stay empty in the GDS.
@@ -156,9 +156,10 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	echo "$* gds $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/logs/gds.time
 
 # SIGN-OFF
-# make signoff signs off release 1.2: both levels of release 1.0 to GDS and views, the ECOs of releases 1.1
-# and 1.2 stacked on them, the sign-off command on release 1.2's configurations of both levels, then the
-# project's own checks on release 1.2's layouts. make signoff-1.1 and make signoff-1.0 do the same for the
+# make signoff signs off release 1.3: both levels of release 1.0 to GDS and views, the ECOs of releases 1.1
+# and 1.2 stacked on them, the check that release 1.3 keeps release 1.2's RTL, the sign-off command on
+# release 1.3's configurations of both levels (release 1.2's layouts with release 1.3's bench), then the
+# project's own checks on those layouts. make signoff-1.2, signoff-1.1 and signoff-1.0 do the same for the
 # earlier releases. Each step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat
 SIGNOFF_CORES ?= 8
@@ -168,6 +169,9 @@ ECO_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco PART_BUILD=$(ECO_
 ECO12_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco12 PART_BUILD=$(ECO_PART_eco12) \
   TOP_BUILD=$(ECO_TOP_eco12) PARTITION_LEF=$(ECO_PART_eco12)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco12_timing \
   FOUR_STATE_RTL="$(ECO_TOP_RTL_eco12)" FOUR_STATE_NETLISTS="$(ECO_TOP_eco12)/final.v $(ECO_PART_eco12)/final.v"
+ECO13_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco13 PART_BUILD=$(ECO_PART_eco12) \
+  TOP_BUILD=$(ECO_TOP_eco12) PARTITION_LEF=$(ECO_PART_eco12)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco13_timing \
+  FOUR_STATE_RTL="$(ECO_TOP_RTL_eco13)" FOUR_STATE_NETLISTS="$(ECO_TOP_eco12)/final.v $(ECO_PART_eco12)/final.v"
 
 # $(call release_signoff,CONFIGURATIONS,CHECK_SETTINGS,TIMING_DIR)
 define release_signoff
@@ -183,7 +187,10 @@ endef
 
 RELEASE_1_0 := gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
 
-signoff: $(RELEASE_1_0) part-eco part-eco12 top-eco12 eco12-lef-diff
+signoff: $(RELEASE_1_0) part-eco part-eco12 top-eco12 eco12-lef-diff eco13-rtl-diff
+	$(call release_signoff,signoff/rdu_part-eco13.toml signoff/twill_rdu-eco13.toml,$(ECO13_CHECKS),$(BUILD)/eco13_timing)
+
+signoff-1.2: $(RELEASE_1_0) part-eco part-eco12 top-eco12 eco12-lef-diff
 	$(call release_signoff,signoff/rdu_part-eco12.toml signoff/twill_rdu-eco12.toml,$(ECO12_CHECKS),$(BUILD)/eco12_timing)
 
 signoff-1.1: $(RELEASE_1_0) eco
@@ -197,7 +204,7 @@ signoff-1.0: $(RELEASE_1_0)
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff-1.0 signoff-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 
 # PICTURES
 images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png doc/images/rdu_part_routed.png \

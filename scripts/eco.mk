@@ -2,8 +2,11 @@
 # Release 1.0 stays buildable as it was signed off. Each later release is an ECO on the routed layouts of the
 # release before it: its patches in eco/ are applied in order to a copy of the sources, the patched RTL is
 # synthesized, the changed registers' cones are carried into the base release's routed partition, and the
-# release's spares are placed. The folders of a release carry its tag: eco (1.1) and eco12 (1.2).
+# release's spares are placed. The folders of a release carry its tag: eco (1.1) and eco12 (1.2). Release 1.3
+# (eco13) changes the bench, the reference model and the interface only, so it has patched sources and no
+# layouts of its own, and is signed off on release 1.2's.
 ECO_RELEASES := eco eco12
+SOURCE_RELEASES := $(ECO_RELEASES) eco13
 TOP_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/twill_rdu.json"))["files"]))')
 
 # Registers whose next state the change moves. The patch tool stops with an error when any other
@@ -24,6 +27,8 @@ ECO_BASE_TOP_eco12 := $(BUILD)/twill_rdu_eco
 ECO_REGISTERS_eco12 := u_egress.older* u_formatter.g_channel*.continuation_offset*
 ECO_SPARES_eco12 := 1
 
+ECO_PATCHES_eco13 := eco/release_1_1.patch eco/release_1_2.patch eco/release_1_3.patch
+
 ECO_SOURCE_INPUTS := $(wildcard rtl/*.sv macros/*.sv model/*.sv model/*.mk model/murphi/*.m tb/*.sv tb/*.f tb/*.mk \
   doc/interface.rst)
 ECO_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -39,19 +44,12 @@ eco_gds = klayout -zz -r scripts/def_to_gds.py -rd def_file=$(1) -rd gds_file=$(
   -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(3)" -rd cell_gds="$(4)" \
   -rd allow_empty="$(GDS_ALLOW_EMPTY)" > $(5) 2>&1 || { tail $(5); rm -f $(2); exit 1; }
 
-# $(call eco_release,TAG)
-define eco_release
+# $(call eco_source,TAG)
+define eco_source
 ECO_SOURCE_$(1) := $(BUILD)/$(1)/source
-ECO_PART_$(1) := $(BUILD)/rdu_part_$(1)
-ECO_TOP_$(1) := $(BUILD)/twill_rdu_$(1)
-ECO_RTL_$(1) := $(addprefix $(BUILD)/$(1)/source/,$(RTL_rdu_part))
 ECO_TOP_RTL_$(1) := $(addprefix $(BUILD)/$(1)/source/,$(TOP_DESIGN_FILES))
-ECO_PART_ENV_$(1) := DESIGN=rdu_part RESULTS_DIR=$(BUILD)/rdu_part_$(1) SDC_FILE=$(SDC_rdu_part) \
-  KIT_MACROS="$(KIT_MACROS_rdu_part)" BLACKBOXES= BLOCK_LEFS= BLOCK_LIBS=
-ECO_TOP_ENV_$(1) := DESIGN=twill_rdu RESULTS_DIR=$(BUILD)/twill_rdu_$(1) SDC_FILE=$(SDC_twill_rdu) \
-  KIT_MACROS="$(KIT_MACROS_twill_rdu)" BLACKBOXES="$(BLACKBOXES_twill_rdu)" BLOCK_LEFS="$(BLOCK_LEFS_twill_rdu)"
 
-.PHONY: source-$(1) part-$(1) top-$(1) $(1)
+.PHONY: source-$(1)
 
 # PATCHED SOURCES
 $(BUILD)/$(1)/source/applied: $(ECO_PATCHES_$(1)) $(ECO_SOURCE_INPUTS)
@@ -65,6 +63,21 @@ $(BUILD)/$(1)/source/applied: $(ECO_PATCHES_$(1)) $(ECO_SOURCE_INPUTS)
 $(addprefix $(BUILD)/$(1)/source/,$(sort $(RTL_rdu_part) $(TOP_DESIGN_FILES))): $(BUILD)/$(1)/source/applied ;
 
 source-$(1): $(BUILD)/$(1)/source/applied
+endef
+
+$(foreach release,$(SOURCE_RELEASES),$(eval $(call eco_source,$(release))))
+
+# $(call eco_release,TAG)
+define eco_release
+ECO_PART_$(1) := $(BUILD)/rdu_part_$(1)
+ECO_TOP_$(1) := $(BUILD)/twill_rdu_$(1)
+ECO_RTL_$(1) := $(addprefix $(BUILD)/$(1)/source/,$(RTL_rdu_part))
+ECO_PART_ENV_$(1) := DESIGN=rdu_part RESULTS_DIR=$(BUILD)/rdu_part_$(1) SDC_FILE=$(SDC_rdu_part) \
+  KIT_MACROS="$(KIT_MACROS_rdu_part)" BLACKBOXES= BLOCK_LEFS= BLOCK_LIBS=
+ECO_TOP_ENV_$(1) := DESIGN=twill_rdu RESULTS_DIR=$(BUILD)/twill_rdu_$(1) SDC_FILE=$(SDC_twill_rdu) \
+  KIT_MACROS="$(KIT_MACROS_twill_rdu)" BLACKBOXES="$(BLACKBOXES_twill_rdu)" BLOCK_LEFS="$(BLOCK_LEFS_twill_rdu)"
+
+.PHONY: part-$(1) top-$(1) $(1)
 
 # STAMPS
 $(BUILD)/rdu_part_$(1)/synth.stamp: $(addprefix $(BUILD)/$(1)/source/,$(RTL_rdu_part)) $(SDC_SOURCES) $(SDC_rdu_part) \
@@ -288,3 +301,34 @@ check-fault-1.1: source-eco source-eco12
 	@$(call must_fail,$(FAULT_BENCH)/twill_rdu_tb +test=egress_backpressure +seed=1 +period_ns=1.111 \
 	  > $(FAULT_BENCH)/sim.log 2>&1; cat $(FAULT_BENCH)/sim.log; \
 	  grep -v '^- ' $(FAULT_BENCH)/sim.log | tail -n 1 | grep -qx 'BENCH PASS',$(FAULT_BENCH)/run.log,BENCH FAIL egress_backpressure.*leaves ahead)
+
+# RELEASE 1.3
+# Release 1.3 is signed off on release 1.2's layouts, which holds only while its RTL and macro models are
+# release 1.2's.
+.PHONY: eco13-source eco13-rtl-diff model-eco13 check-hold-mutant
+eco13-source: source-eco13
+eco13-rtl-diff: source-eco12 source-eco13
+	@diff -r $(ECO_SOURCE_eco12)/rtl $(ECO_SOURCE_eco13)/rtl > $(BUILD)/eco13/rtl.diff \
+	  && diff -r $(ECO_SOURCE_eco12)/macros $(ECO_SOURCE_eco13)/macros >> $(BUILD)/eco13/rtl.diff \
+	  || { echo "RTL FAIL: release 1.3's RTL or macro models differ from release 1.2's"; head $(BUILD)/eco13/rtl.diff; exit 1; }
+	@echo "RTL PASS: release 1.3's RTL and macro models equal release 1.2's, so release 1.2's layouts stand"
+model-eco13: source-eco13
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE_eco13) -f model/model.mk model
+
+# The aged-hold phase of run aging on a copy of release 1.3's RTL in which any registered pick of the held die
+# clears the hold, not only a soft pick of its channel: it must fail on the buffer taken by the later die.
+HOLD_MUTANT := $(BUILD)/checks/cases/eco/hold_mutant
+check-hold-mutant: source-eco13
+	@rm -rf $(HOLD_MUTANT)/rtl && mkdir -p $(HOLD_MUTANT) && cp -r $(ECO_SOURCE_eco13)/rtl $(HOLD_MUTANT)/
+	@sed -i 's/assign hold_clear = pick_q && pick_soft && pick_channel == 1.(c) && /assign hold_clear = /' \
+	  $(HOLD_MUTANT)/rtl/scheduler.sv
+	@grep -q 'assign hold_clear = (|(hold\[c\]' $(HOLD_MUTANT)/rtl/scheduler.sv \
+	  || { echo "HOLD MUTANT FAIL: the scheduler's hold clear was not found to mutate"; exit 1; }
+	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module twill_rdu_tb -Mdir $(HOLD_MUTANT)/obj -o twill_rdu_tb \
+	  $(sort $(wildcard $(HOLD_MUTANT)/rtl/*.sv) $(wildcard $(ECO_SOURCE_eco13)/macros/*.sv)) \
+	  $(ECO_SOURCE_eco13)/tb/icg_cell.sv $(addprefix $(ECO_SOURCE_eco13)/,$(BENCH_OWN)) > $(HOLD_MUTANT)/build.log 2>&1 \
+	  || { tail -5 $(HOLD_MUTANT)/build.log; exit 1; }
+	@$(call must_fail,$(HOLD_MUTANT)/obj/twill_rdu_tb +test=aging +seed=1 +period_ns=1.111 \
+	  > $(HOLD_MUTANT)/sim.log 2>&1; cat $(HOLD_MUTANT)/sim.log; \
+	  grep -v '^- ' $(HOLD_MUTANT)/sim.log | tail -n 1 | grep -qx 'BENCH PASS',$(HOLD_MUTANT)/run.log,BENCH FAIL aging: aged hold: ch[0-9]* die 10 .*took the buffer held for die 3)
