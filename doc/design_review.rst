@@ -354,3 +354,48 @@ low (E3).
        so the context then goes soft at ``LAST_STEP``.
      - Run ``retry_table``, phase "retry table", which compares the steps of
        every command of each context with the expected walk.
+
+Release 1.3
+-----------
+
+Release 1.3 states what every register write does to the contexts it meets
+(``doc/interface.rst``, section Writes that meet open contexts) and checks it
+in run ``config``. Working each register through the RTL and the bench found
+one fault, W1. The aged-hold failure of release 1.2 on channel 15 was a fault
+of the bench, not of the design (``runs/aged_hold_trials.rst``), so it has no
+row here. The interface now states how the aged-soft hold is decided when a
+hard pick of the held die falls in the cycle in which the hold forms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - W1
+     - A channel's bit of ``CHANNEL_ENABLE`` is cleared while a context of
+       that channel waits for its report, or while a hard retry of it is
+       ready and is then picked. The spine returns every report of the
+       channel with reason ``10``, the pass or failure that would close the
+       context among them, so the context keeps its slot until the bit is
+       set again and upstream sends the report again, or until a reset.
+       Upstream that takes a channel out of service this way loses those
+       slots of its dies. Other channels are not affected.
+     - moderate
+     - Not fixed in release 1.3. The interface states the rule as built and
+       asks upstream to clear a bit only once it counts no open context of
+       the channel. The fix designed for it touches both levels: the spine
+       forwards a report of a disabled channel with a flag in a reserved bit
+       instead of rejecting it, and the partition rejects it with reason
+       ``10`` only where it would open a context, so a report that matches a
+       context is handled as usual. In the partition that takes one spare
+       flop for the flag and gates on the write of a new context, the
+       reject's valid and its reason. It was not made as a metal-only ECO in
+       this release, because a change at both levels with spare flops could
+       not be built, proved equivalent and signed off within the release.
+     - Run ``config``, phase "writes that meet open contexts": the channel's
+       reports are rejected with reason ``10`` while the bit is clear, and
+       the contexts close once it is set and the reports are sent again.
