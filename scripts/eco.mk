@@ -305,13 +305,21 @@ check-fault-1.1: source-eco source-eco12
 # RELEASE 1.3
 # Release 1.3 is signed off on release 1.2's layouts, which holds only while its RTL and macro models are
 # release 1.2's.
-.PHONY: eco13-source eco13-rtl-diff model-eco13 check-hold-mutant
+.PHONY: eco13-source eco13-rtl-diff check-bad-eco13 model-eco13 check-hold-mutant
 eco13-source: source-eco13
 eco13-rtl-diff: source-eco12 source-eco13
 	@diff -r $(ECO_SOURCE_eco12)/rtl $(ECO_SOURCE_eco13)/rtl > $(BUILD)/eco13/rtl.diff \
 	  && diff -r $(ECO_SOURCE_eco12)/macros $(ECO_SOURCE_eco13)/macros >> $(BUILD)/eco13/rtl.diff \
 	  || { echo "RTL FAIL: release 1.3's RTL or macro models differ from release 1.2's"; head $(BUILD)/eco13/rtl.diff; exit 1; }
 	@echo "RTL PASS: release 1.3's RTL and macro models equal release 1.2's, so release 1.2's layouts stand"
+# The check must fail on a copy of release 1.3's sources with one RTL line changed.
+check-bad-eco13: source-eco13
+	@rm -rf $(ECO_CASES)/source13 && mkdir -p $(ECO_CASES)/source13
+	@cp -r $(ECO_SOURCE_eco13)/rtl $(ECO_SOURCE_eco13)/macros $(ECO_CASES)/source13/
+	@sed -i 's/reject_valid <= disabled || reserved/reject_valid <= reserved/' $(ECO_CASES)/source13/rtl/rdu_config.sv
+	@grep -q 'reject_valid <= reserved' $(ECO_CASES)/source13/rtl/rdu_config.sv \
+	  || { echo "the case's RTL line was not found to change"; exit 1; }
+	@$(call must_fail,$(MAKE) --no-print-directory eco13-rtl-diff ECO_SOURCE_eco13=$(ECO_CASES)/source13,$(ECO_CASES)/rtl13.log,RTL FAIL)
 model-eco13: source-eco13
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE_eco13) -f model/model.mk model
 
