@@ -385,17 +385,22 @@ hard pick of the held die falls in the cycle in which the hold forms.
        Upstream that takes a channel out of service this way loses those
        slots of its dies. Other channels are not affected.
      - moderate
-     - Not fixed in release 1.3. The interface states the rule as built and
-       asks upstream to clear a bit only once it counts no open context of
-       the channel. The fix designed for it touches both levels: the spine
-       forwards a report of a disabled channel with a flag in a reserved bit
+     - Not fixed in release 1.3, because the fix needs more than metal and
+       the spares in reach. The interface states the rule as built and asks
+       upstream to clear a bit only once it counts no open context of the
+       channel. The fix designed for it: the spine forwards a report of a
+       disabled channel with a flag in reserved bit 57 of the broadcast
        instead of rejecting it, and the partition rejects it with reason
        ``10`` only where it would open a context, so a report that matches a
-       context is handled as usual. In the partition that takes one spare
-       flop for the flag and gates on the write of a new context, the
-       reject's valid and its reason. It was not made as a metal-only ECO in
-       this release, because a change at both levels with spare flops could
-       not be built, proved equivalent and signed off within the release.
+       context is handled as usual. Synthesized against release 1.2's routed
+       partition, that change moves the inputs of 838 registers and 128
+       clock gates: the slot state, aging class, order and soft kind of every
+       slot of all 32 dies and every slot tag's clock gate among them, since
+       synthesis decodes the allocation into each die's slot logic and leaves
+       no single net to gate (``runs/register_writes.rst``). A metal-only
+       fix would need new gates in the slot logic of every die, against 73
+       spare sets of 12 logic cells, each within 20 um of the cells it
+       serves. It was not attempted.
      - Run ``config``, phase "writes that meet open contexts": the channel's
        reports are rejected with reason ``10`` while the bit is clear, and
        the contexts close once it is set and the reports are sent again.

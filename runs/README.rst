@@ -356,6 +356,15 @@ with their full outline). The records:
   before and after, and what failed on the way (part-eco12, top-eco12).
 - ``release_1_2.rst``: the release run of 1.2 from a clean clone (part-eco12,
   top-eco12), its verdicts and the README's figures against it.
+- ``aged_hold_trials.rst``: the aged-hold phase of run ``aging``, its
+  channel 15 failure in release 1.2 traced to the bench, and the fix of
+  release 1.3 (bench only, on the RTL of part-eco12).
+- ``register_writes.rst``: the phase of run ``config`` that writes every
+  register in traffic against open contexts, what it met and checked, and
+  the finding W1 (bench only, on the RTL of part-eco12).
+- ``release_1_3.rst``: the release run of 1.3 from a clean clone (part-eco12
+  and top-eco12 with release 1.3's bench), its verdicts and the README's
+  figures against it.
 
 Stage times
 -----------
