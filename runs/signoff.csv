@@ -50,6 +50,23 @@ rdu_part-eco12,setup_slack_ns,0.041561
 rdu_part-eco12,synth_cells,21030
 rdu_part-eco12,timed_endpoints,34339
 rdu_part-eco12,wire_length_um,249049
+rdu_part-eco13,bench_burst_dispatch_interval_cycles,1
+rdu_part-eco13,bench_egress_cycles_per_codeword,256
+rdu_part-eco13,bench_idle_dispatch_latency_cycles,8
+rdu_part-eco13,bench_report_queue_drain_cycles_per_report,2
+rdu_part-eco13,cell_area_um2,4452.24
+rdu_part-eco13,core_area_um2,19060.7
+rdu_part-eco13,die_area_um2,19179.7
+rdu_part-eco13,excepted_endpoints,0
+rdu_part-eco13,exceptions,1
+rdu_part-eco13,hold_slack_ns,0.010029
+rdu_part-eco13,logic_power_mw,5.75157
+rdu_part-eco13,period_ns,1.111
+rdu_part-eco13,power_mw,30.6834
+rdu_part-eco13,setup_slack_ns,0.041561
+rdu_part-eco13,synth_cells,21030
+rdu_part-eco13,timed_endpoints,34339
+rdu_part-eco13,wire_length_um,249049
 twill_rdu,bench_burst_dispatch_interval_cycles,1
 twill_rdu,bench_egress_cycles_per_codeword,256
 twill_rdu,bench_idle_dispatch_latency_cycles,8
@@ -101,3 +118,20 @@ twill_rdu-eco12,setup_slack_ns,0.044854
 twill_rdu-eco12,synth_cells,12785
 twill_rdu-eco12,timed_endpoints,32600
 twill_rdu-eco12,wire_length_um,392402
+twill_rdu-eco13,bench_burst_dispatch_interval_cycles,1
+twill_rdu-eco13,bench_egress_cycles_per_codeword,256
+twill_rdu-eco13,bench_idle_dispatch_latency_cycles,8
+twill_rdu-eco13,bench_report_queue_drain_cycles_per_report,2
+twill_rdu-eco13,cell_area_um2,4080.96
+twill_rdu-eco13,core_area_um2,195078
+twill_rdu-eco13,die_area_um2,195586
+twill_rdu-eco13,excepted_endpoints,4
+twill_rdu-eco13,exceptions,3
+twill_rdu-eco13,hold_slack_ns,0.007941
+twill_rdu-eco13,max_delays_ns,1.111
+twill_rdu-eco13,period_ns,1.111
+twill_rdu-eco13,power_mw,126.592
+twill_rdu-eco13,setup_slack_ns,0.044854
+twill_rdu-eco13,synth_cells,12785
+twill_rdu-eco13,timed_endpoints,32600
+twill_rdu-eco13,wire_length_um,392402
