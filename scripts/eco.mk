@@ -295,7 +295,7 @@ check-fault-1.1: source-eco source-eco12
 	@mkdir -p $(FAULT_BENCH)
 	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module twill_rdu_tb -Mdir $(FAULT_BENCH) -o twill_rdu_tb \
-	  $(sort $(wildcard $(ECO_SOURCE_eco)/rtl/*.sv) $(wildcard $(ECO_SOURCE_eco)/macros/*.sv)) \
+	  $$(ls $(ECO_SOURCE_eco)/rtl/*.sv $(ECO_SOURCE_eco)/macros/*.sv | LC_ALL=C sort) \
 	  $(ECO_SOURCE_eco12)/tb/icg_cell.sv $(addprefix $(ECO_SOURCE_eco12)/,$(BENCH_OWN)) > $(FAULT_BENCH)/build.log 2>&1 \
 	  || { tail -5 $(FAULT_BENCH)/build.log; exit 1; }
 	@$(call must_fail,$(FAULT_BENCH)/twill_rdu_tb +test=egress_backpressure +seed=1 +period_ns=1.111 \
@@ -334,7 +334,7 @@ check-hold-mutant: source-eco13
 	  || { echo "HOLD MUTANT FAIL: the scheduler's hold clear was not found to mutate"; exit 1; }
 	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module twill_rdu_tb -Mdir $(HOLD_MUTANT)/obj -o twill_rdu_tb \
-	  $(sort $(wildcard $(HOLD_MUTANT)/rtl/*.sv) $(wildcard $(ECO_SOURCE_eco13)/macros/*.sv)) \
+	  $$(ls $(HOLD_MUTANT)/rtl/*.sv $(ECO_SOURCE_eco13)/macros/*.sv | LC_ALL=C sort) \
 	  $(ECO_SOURCE_eco13)/tb/icg_cell.sv $(addprefix $(ECO_SOURCE_eco13)/,$(BENCH_OWN)) > $(HOLD_MUTANT)/build.log 2>&1 \
 	  || { tail -5 $(HOLD_MUTANT)/build.log; exit 1; }
 	@$(call must_fail,$(HOLD_MUTANT)/obj/twill_rdu_tb +test=aging +seed=1 +period_ns=1.111 \
