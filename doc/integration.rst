@@ -9,6 +9,12 @@ Twill-RDU interface, and the port and clock budgets are derived in Timing
 budgets. These notes give what the chip needs to place, feed, clock, test
 and time the block.
 
+Release 1.3 keeps the layouts, netlists and views of release 1.2 unchanged.
+It changes the interface, the reference model and the testbench only, and
+its RTL equals release 1.2's (``make eco13-rtl-diff``). Every figure below
+therefore stands for release 1.3, and its own sign-off runs are listed in
+the table. Release 1.3 is not signed off at the top (see the README).
+
 Release 1.2 is an ECO on release 1.1: run part-eco12 changes the egress
 logic of run part-eco and adds spare cells, and run top-eco12 adds spare
 cells to the top of run top-leaf, with part-eco12 in its slots. Pins,
@@ -54,6 +60,13 @@ names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and
      - commit 56fb6a6, the ECO on part-eco and top-leaf
      - ``make signoff``, clean clone of commit 56fb6a6
      - SIGNOFF PASS (``rdu_part-eco12``, ``twill_rdu-eco12``)
+   * - part-eco12, top-eco12 (release 1.3)
+     - ``rdu_part``, ``twill_rdu``
+     - as above
+     - ``make signoff``, clean clone of commit c935478
+     - SIGNOFF PASS for ``rdu_part-eco13``; the runs of
+       ``twill_rdu-eco13`` and under ``--release`` had not ended when
+       release 1.3 was handed in
 
 Placement
 ---------
@@ -622,6 +635,23 @@ beats or sends commands again. A sequencer that never raises
   control output unknown after reset.
 - The number of cycles from the rise of ``rst_n`` to the rise of
   ``rpt_ready`` was not measured. It is at least the length of the sweep.
+
+Disabling a channel
+-------------------
+
+A channel whose bit of ``CHANNEL_ENABLE`` is clear has every report
+returned on ``rpt_reject_*`` with reason ``10``, passes and failures alike.
+Its soft sequences run to their end and its maps leave as usual, but a
+context that waits for its report, or a hard retry that is picked after the
+write, keeps its slot until the bit is set again and the report is sent
+again, or until a reset (Twill-RDU interface, section Writes that meet open
+contexts). This is finding W1 of the design review, open in release 1.3.
+
+- Clear a channel's bit only once upstream counts no open context of that
+  channel, that is, once every read of the channel has had its pass report
+  or its soft map.
+- After a reject with reason ``10``, keep the report, and send it again
+  once the bit is set, or count the read as closed at the next reset.
 
 Timing at the ports
 -------------------
