@@ -44,9 +44,10 @@ macro_mw.fakeram_256x64 = 0.8
 # Each partition at its power budget: 7.2 mW for its six SRAMs at the specification's figures and 7.0 mW of logic.
 macro_mw.rdu_part = 14.2
 
+# One codeword per 256 cycles, as the specification states.
 [[goal]]
 figure = "bench_egress_cycles_per_codeword"
-max = 258
+max = 256
 
 [[goal]]
 figure = "bench_idle_dispatch_latency_cycles"
