@@ -314,11 +314,51 @@ disagree (a weak bit) and 0 when they all agree. For S = 3:
      - 1
 
 The last four are not monotonic, and the soft decoder takes them as they are.
-Egress beat w of a map carries codeword bits 128w+127 to 128w. The order of
-maps is free, within a channel too. A map leaves
+Egress beat w of a map carries codeword bits 128w+127 to 128w. A map leaves
 as 256 consecutive beats with ``egr_first`` on beat 0 and ``egr_last`` on
-beat 255, and maps are never interleaved on ``egr_*``. The order of maps
-between channels is free.
+beat 255, and maps are never interleaved on ``egr_*``.
+
+A map is finished when the last sense-data beat of its soft sequence has been
+taken at its channel's port. For every pattern of ``egr_ready``, the order and
+the wait of finished maps are bounded as follows:
+
+- Within a channel, maps leave in the order in which they finished. The order
+  of maps of different channels is free.
+- Between the finish of a map and its ``egr_first`` beat, at most 35 other
+  maps start on ``egr_*`` for a map of partitions 0, 1, 4 and 5 (channels 0 to
+  3 and 8 to 11), and at most 125 for a map of partitions 2, 3, 6 and 7
+  (channels 4 to 7 and 12 to 15), which reach the south end through the middle
+  station.
+
+The bound is counted in maps because the time each map takes depends on
+``egr_ready``. It follows from three arbiters, each of which takes whole maps
+round robin and books its next map while the current one streams:
+
+- The partition picks its next map when the last word of the map it is
+  reading is read. At the finish it may be reading a map whose first beat has
+  not yet reached ``egr_*``. After that map come at most the older map of the
+  finished map's channel and one map of the other channel, since the partition
+  alternates between its channels whenever both have a map waiting. A finished
+  map therefore follows at most three maps of its own partition, so four gaps
+  lie between the finish and its own first beat.
+- A round-robin arbiter of N sources whose source has its first beat waiting
+  starts at most N - 1 other maps before it. The first beat of a partition's
+  next map arrives a few cycles after its last map ends, and the map booked in
+  that time comes on top, so N other maps can start in each gap.
+- The south arbiter has eight positions. For partitions 0, 1, 4 and 5 a gap
+  therefore holds at most 8 maps, which gives 3 + 4 x 8 = 35.
+- The middle station has four positions, so between two maps of one of its
+  partitions it sends at most 4 maps of the others, and a map may already be
+  in the chain at the finish. At the south end the chain takes the turn of any
+  station partition that has a map waiting, and between two chain maps at most
+  1 + 4 = 5 maps of partitions 0, 1, 4 and 5 start. A gap thus holds at most
+  4 + 5 x 5 = 29 maps, and the first gap one chain map and five locals more,
+  which gives 3 + 35 + 3 x 29 = 125.
+
+While the soft decoder holds ``egr_ready`` high, ``egr_*`` carries a beat in
+every cycle, so the first beat of a finished map leaves within 36 x 256 =
+9,216 cycles (126 x 256 = 32,256 for partitions 2, 3, 6 and 7) plus the
+pipeline latency of the partition and the spine.
 
 Registers
 ---------
@@ -368,6 +408,72 @@ already ready. A new ``AGING`` period applies from the write on.
      - 0xFFFF
      - a report for a disabled channel is returned with reason ``10``
 
+Writes that meet open contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A context is in one of four states: ready (waiting for a pick), in a soft
+sequence (its die reserved, senses under way), waiting for its report (a hard
+retry's command was sent), or closed. A soft sequence closes its context at
+the last beat of its last sense, so a map in a buffer or on its way to
+``egr_*`` has no context left. A write takes effect for every packet that
+follows it on ``rpt_data`` and for none ahead of it, in every case below: the
+partition reads its registers in the same cycle as it handles a report, and
+the spine reads ``CHANNEL_ENABLE`` in the same cycle as it decodes a report.
+A context keeps what it took when its report was handled (step, hard or soft,
+``SENSES``, ``DELTA`` and its retry count), so a write changes a context only
+at its next report.
+
+.. list-table:: A write, by the state of the context it meets
+   :header-rows: 1
+
+   * - register
+     - ready, or in a soft sequence
+     - waiting for its report
+   * - ``DEFAULT_STEP``
+     - no change
+     - no change; read only when a first failure opens a context
+   * - ``LAST_STEP``
+     - no change: its command goes at the step it holds, even above the new
+       value
+     - on a failure report, a last retry step at or above the new value
+       gives step = ``LAST_STEP`` and a soft sequence, whatever the count and
+       weight; a pass frees it and writes its step to the shift history, as
+       always
+   * - ``MAX_HARD``
+     - no change
+     - on a failure report the retry count (retries so far, this one
+       included, held at 15) is compared with the new value: at or above it
+       the context goes soft. Written at or below a waiting context's count,
+       the next failure report sends it to soft sensing. Written as 0, every
+       retry goes soft, and a first failure is hard or soft by weight alone
+   * - ``SOFT_WEIGHT``
+     - no change
+     - the failure report's weight is compared with the new value
+   * - ``SENSES``, ``DELTA``
+     - no change: a soft sequence sends the senses it took
+     - taken from the failure report that makes it ready again
+   * - ``AGING_SHIFT``
+     - a ready context keeps its class and rises at the new period; the
+       counter runs on, so the first tick after the write comes 1 to
+       2^(AGING_SHIFT+4) cycles after it, at the new value
+     - no change; its class starts at 0 when it is ready again
+   * - ``CHANNEL_ENABLE``
+     - no change: its command, its senses and its map go out as usual
+     - cleared: its report, pass or failure, is returned with reason ``10``
+       and has no effect, so the context keeps its slot and keeps waiting
+       (see below). Set again: its next report is handled
+
+Clearing a channel's bit stops every report of that channel, not only those
+that would open a context. A context of the channel that waits for its
+report, or a hard retry that is ready or is picked after the write, then
+keeps its slot until the channel is enabled again and its report is sent
+again, or until a reset; the reject names its tag, so upstream knows which
+reports to send again. Soft sequences run to their end and close their
+contexts, and maps leave on ``egr_*``. A channel's bit should therefore be
+cleared only once upstream counts no open context of that channel. (As
+built, a context of a disabled channel cannot be freed while the bit stays
+clear: this is listed as a fault of the design.)
+
 Contexts
 --------
 
@@ -391,10 +497,11 @@ found by die and command tag.
      - reject, reason ``00``
    * - failure
      - waiting for its report
-     - block and page from the report; step = last retry step + 1 (0 at or
-       after ``LAST_STEP``); hard retries + 1;
-       soft if that count reaches ``MAX_HARD`` or the weight is at or above
-       ``SOFT_WEIGHT``, else hard; ready again
+     - block and page from the report; hard retries + 1; if the last retry
+       step is below ``LAST_STEP``, step = last retry step + 1, and soft if
+       that count reaches ``MAX_HARD`` or the weight is at or above
+       ``SOFT_WEIGHT``, else hard; at or after ``LAST_STEP``, step =
+       ``LAST_STEP`` and soft; ready again
    * - pass
      - waiting for its report
      - free the context; write the report's last retry step to the shift
@@ -408,6 +515,23 @@ found by die and command tag.
 
 A report whose matching context is picked in the same cycle is therefore
 rejected, because the context was ready when the report was checked.
+
+A context therefore never wraps to step 0. Once the retry table is exhausted
+its next command starts a soft sequence centred on ``LAST_STEP``, whatever its
+count and weight, and the count goes on counting. With ``LAST_STEP`` = 10,
+``MAX_HARD`` = 8, light weights and a shift-history step of 8, the hard
+commands go to steps 8, 9 and 10, and the soft sequence follows at step 10
+on the third failure report for the waiting context. (Release 1.0 wrapped to
+step 0 and walked the table again until the count reached ``MAX_HARD``.)
+
+A first failure takes its step from the shift history or ``DEFAULT_STEP`` as
+it stands, even above ``LAST_STEP``, which happens when ``LAST_STEP`` is
+written lower than a stored entry or than ``DEFAULT_STEP``. The command is
+hard or soft by weight alone, as for any first failure. A shift-history entry
+is a step at which that die and zone last passed, so it remains the best first
+guess, and the step written by the firmware is not second-guessed. If that
+read fails too, its last retry step is at or after ``LAST_STEP``, so the
+context goes to a soft sequence at ``LAST_STEP`` on that report.
 
 The shift history is cleared (no entry valid) by a sweep of 256 cycles after
 every reset. A first failure reads the entry as left by every earlier report
@@ -438,6 +562,14 @@ buffer is held for that die, and until that soft head is picked the die takes
 no hard pick and no other die of the channel takes a soft pick. A channel has
 one such hold at a time, and dies waiting for it take it in round-robin
 order.
+
+The aged-soft hold of a channel is decided in the cycle in which a soft head
+of class 3 first finds no free buffer, from the last pick before that cycle:
+a pick in the same cycle, a hard pick of the held die included, neither
+moves it nor clears it. Where several soft heads of class 3 wait, the hold
+goes to the first of their dies in round-robin order after the last picked
+die, and a soft head older than the others by at least one aging period
+reaches class 3 alone and takes it.
 
 A hard retry reserves its die until its command has been accepted on the
 channel and the registered ``die_ready`` of the die has then been seen low.

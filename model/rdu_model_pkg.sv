@@ -27,6 +27,10 @@ package rdu_model_pkg;
   localparam int BEATS_PER_MAP = 256;
   localparam int PARTITIONS = CHANNELS / 2;
   localparam int MAP_DONE_MARGIN = 8;     // cycles from the last sense beat until the buffer is seen full
+  // Maps started on egr_* from a map's finish to its own first beat, for the partitions at the south end
+  // (0, 1, 4 and 5) and for those behind the middle station (2, 3, 6 and 7).
+  localparam int MAPS_AHEAD_SOUTH = 35;
+  localparam int MAPS_AHEAD_STATION = 125;
 
   typedef enum int {
     STATE_READY,
@@ -139,6 +143,9 @@ package rdu_model_pkg;
     longint ready_cycle;
     longint first_command_cycle;
     longint sense_end_cycle;
+    int starts_at_finish;                 // maps started on egr_* before this one finished
+    int maps_ahead;                       // maps started on egr_* from its finish to its own start
+    int previous_pick;                    // die of the channel's pick before this context's, -1 for none
 
     function logic [63:0] command_word(int index);
       logic [63:0] word;
@@ -211,12 +218,14 @@ package rdu_model_pkg;
     longint released_cycle [CHANNELS][DIES];
     bit idle_seen [CHANNELS];
     bit cross_check [CHANNELS];           // the bench vouches that the channel's picks are not held up
+    int last_pick [CHANNELS];             // die of the last first command, -1 since reset
 
     logic [27:0] expected_rejects [$];
     longint expected_reject_cycles [$];
 
     int commands_hard;
     int commands_soft;
+    int maps_started;
     int maps_done;
     int rejects_seen;
 
@@ -225,6 +234,7 @@ package rdu_model_pkg;
       reset();
       commands_hard = 0;
       commands_soft = 0;
+      maps_started = 0;
       maps_done = 0;
       rejects_seen = 0;
     endfunction
@@ -248,6 +258,7 @@ package rdu_model_pkg;
       end
       for (int channel = 0; channel < CHANNELS; channel++) begin
         idle_seen[channel] = 1'b0;
+        last_pick[channel] = -1;
         soft_live[channel] = 0;
         soft_busy[channel] = 0;
         full_until[channel] = -1;
@@ -308,6 +319,18 @@ package rdu_model_pkg;
               && die_contexts[channel][die][index].ready_cycle <= last_full + margin)
             return 1'b1;
       return 1'b0;
+    endfunction
+
+    // The aged-soft hold goes to the first die in round-robin order after the last pick before the hold's
+    // cycle, among the dies with a ready soft context at class 3. The bench names that last pick and the dies.
+    function int hold_die(int last_picked, bit aged [DIES]);
+      int die;
+      for (int step = 1; step <= DIES; step++) begin
+        die = (last_picked + step + DIES) % DIES;
+        if (aged[die])
+          return die;
+      end
+      return -1;
     endfunction
 
     // A pick takes the oldest ready head of its kind, and of the two heads the older one, since an older
@@ -426,6 +449,7 @@ package rdu_model_pkg;
           entry.ready_cycle = cycle;
           entry.first_command_cycle = -1;
           entry.sense_end_cycle = -1;
+          entry.previous_pick = -1;
           contexts[{channel, die, tag}] = entry;
           die_contexts[channel][die].push_back(entry);
           live[channel][die]++;
@@ -436,10 +460,20 @@ package rdu_model_pkg;
           expect_reject(REASON_UNEXPECTED, packet, cycle);
           return OUTCOME_REJECTED;
         end
-        entry.step = (report_step >= last_step) ? 6'd0 : report_step + 6'd1;
-        entry.hard_count++;
-        if (entry.hard_count >= int'(max_hard) || weight >= soft_weight)
+        // At the end of the retry table the step stays at LAST_STEP and the context goes soft at once,
+        // whatever its count and weight.
+        entry.block = packet[101:88];
+        entry.page = packet[87:76];
+        if (entry.hard_count < 15)
+          entry.hard_count++;
+        if (report_step >= last_step) begin
+          entry.step = last_step;
           make_soft(entry);
+        end else begin
+          entry.step = report_step + 6'd1;
+          if (entry.hard_count >= int'(max_hard) || weight >= soft_weight)
+            make_soft(entry);
+        end
         entry.state = STATE_READY;
         entry.ready_cycle = cycle;
         return OUTCOME_RETRY;
@@ -499,6 +533,8 @@ package rdu_model_pkg;
         error = pick_order(channel, entry, cycle);
         if (error != "")
           return error;
+        entry.previous_pick = last_pick[channel];
+        last_pick[channel] = int'(entry.die);
       end
 
       if (entry.is_soft) begin
@@ -545,6 +581,7 @@ package rdu_model_pkg;
       if (entry.senses_done == entry.senses) begin
         entry.state = STATE_MAP;
         entry.sense_end_cycle = cycle;
+        entry.starts_at_finish = maps_started;
         finished.push_back(entry);
         if (owner[channel][die] == entry) begin
           owner[channel][die] = null;
@@ -566,7 +603,35 @@ package rdu_model_pkg;
       if (soft_busy[channel] == 2)
         full_until[channel] = cycle;
       soft_busy[channel]--;
+      entry.maps_ahead = maps_started - entry.starts_at_finish;
+      maps_started++;
       return map_order(channel, entry, cycle);
+    endfunction
+
+    // Maps of one channel in the order in which they finished.
+    function string channel_order(rdu_context entry);
+      foreach (finished[index]) begin
+        if (finished[index] == entry)
+          break;
+        if (finished[index].channel == entry.channel)
+          return $sformatf("%s leaves ahead of the map of %s, which finished earlier (cycle %0d, %0d)",
+                           entry.name(), finished[index].name(), finished[index].sense_end_cycle,
+                           entry.sense_end_cycle);
+      end
+      return "";
+    endfunction
+
+    function int maps_ahead_limit(int channel);
+      return ((channel / 2) & 2) != 0 ? MAPS_AHEAD_STATION : MAPS_AHEAD_SOUTH;
+    endfunction
+
+    function string map_bound(rdu_context entry, longint cycle);
+      int limit;
+      limit = maps_ahead_limit(int'(entry.channel));
+      if (entry.maps_ahead > limit)
+        return $sformatf("map of %s starts after %0d other maps in the %0d cycles since its finish, at most %0d allowed",
+                         entry.name(), entry.maps_ahead, cycle - entry.sense_end_cycle, limit);
+      return "";
     endfunction
 
     // A partition picks its next map as the last word of the previous one is read, well after that map's

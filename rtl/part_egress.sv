@@ -50,7 +50,7 @@ module part_egress (
 
   // FULL BUFFERS
   logic [1:0][1:0] full;
-  logic [1:0]      older;               // buffer that filled first, where both are full
+  logic [1:0]      older;               // buffer that finished first, where both are full
   logic            active;
   logic            current_channel;
   logic            current_buffer;
@@ -81,8 +81,10 @@ module part_egress (
           else if (draining[b])
             full[c][b] <= 1'b0;
         end
-        if (map_done[c] && !other_stays)
-          older[c] <= map_done_buffer[c];
+        // A map that finishes beside a waiting one is the younger of the two, so older is written on
+        // every finish, not only when the other buffer is empty.
+        if (map_done[c])
+          older[c] <= other_stays ? !map_done_buffer[c] : map_done_buffer[c];
       end
     end
   end

@@ -191,7 +191,9 @@ module part_ingress #(
   logic reject_no_context;
   logic reject_unexpected;
   logic heavy;
+  logic table_done;
   logic [3:0] count_next;
+  (* keep *) logic soft_by_count;
   logic goes_soft;
   logic [1:0] update_index;
 
@@ -204,8 +206,13 @@ module part_ingress #(
   assign reject_unexpected = (is_failure || is_pass) && matched && !matched_waiting;
 
   assign heavy      = (weight >= soft_weight);
+  assign table_done = (report_step >= last_step);
   assign count_next = !retry ? 4'd0 : (matched_count == 4'd15) ? 4'd15 : matched_count + 4'd1;
-  assign goes_soft       = heavy || (retry && count_next >= max_hard);
+  // Release 1.1 sends a retry at the end of the table to soft sensing. It was made as an ECO on the
+  // routed partition, so the rule of release 1.0 stays a net of its own, and the retry is read from the
+  // count, which is non-zero exactly on a retry.
+  assign soft_by_count = heavy || (retry && count_next >= max_hard);
+  assign goes_soft     = soft_by_count || (table_done && count_next != 4'd0);
 
   for (genvar d = 0; d < 32; d++) begin : g_die_decode
     assign update_die[d] = (die == 5'(d));
@@ -287,7 +294,7 @@ module part_ingress #(
     word_die          <= die;
     word_index        <= update_index;
     word_default_step <= default_step;
-    word_retry_step   <= (report_step >= last_step) ? 6'd0 : report_step + 6'd1;
+    word_retry_step   <= table_done ? last_step : report_step + 6'd1;
     context_tag       <= tag;
     context_block     <= block;
     context_page      <= page;

@@ -1,6 +1,6 @@
 # TESTBENCH
 BENCH_BUILD := build/bench
-BENCH_RUNS := workload latency burst reset config backpressure interleave reject aging
+BENCH_RUNS := workload latency burst reset config backpressure interleave reject aging retry_table egress_order egress_backpressure
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.111
 BENCH_THREADS ?= 4

@@ -9,7 +9,9 @@
 //                              each round, and last a reset between a soft command and its sense
 // reset        R6 R7 R9 P4     reset with sense data in flight, access in the first ready cycle, failure
 //                              reports for reads lost at the reset
-// config       -               RETRY, SOFT, AGING and CHANNEL_ENABLE writes in traffic
+// config       -               RETRY, SOFT, AGING and CHANNEL_ENABLE writes in traffic; last, every field written
+//                              at once over ready, sensing and waiting contexts, with directed cases for a
+//                              lowered LAST_STEP and MAX_HARD, MAX_HARD 0 and a disabled channel
 // backpressure R4 P5           cmd_ready low while eight contexts turn ready on one channel, then long and
 //                              random cmd_ready stalls on every channel
 // interleave   R3 P2           two soft sequences on every channel fill both map buffers while egress is
@@ -21,7 +23,25 @@
 //                              every context takes a failure and then a pass in shuffled order
 // aging        -               on every channel an aged soft context behind hard retries of its own die,
 //                              a different die on each channel, while two sequences hold both map buffers;
-//                              then die 4 on every channel, with the aged context in each slot
+//                              then die 4 on every channel, with the aged context in each slot; last, with
+//                              two sequences holding both map buffers, die 3 with an aged soft context and
+//                              a hard one and die 10 with an aged soft context, where alike trials from a
+//                              reset find the last die_ready release of die 3 that still lets its hard pick
+//                              out as the hold forms, and at that release the first free buffer must go to
+//                              the die that the model gives the hold
+// retry_table  -               LAST_STEP written as 10 below stored shift-history entries: a walk from
+//                              step 8, light and heavy first failures from an entry of 20 and one from
+//                              DEFAULT_STEP 30, each going soft at LAST_STEP on its first failure at or
+//                              after it, with no wrap to step 0
+// egress_order -               soft sequences on all 16 channels with egr_ready held high; every map leaves
+//                              after the earlier finished maps of its channel, and at most 35 other maps
+//                              (125 in partitions 2, 3, 6 and 7) start on egr_* between its finish and its
+//                              first beat (+egress_maps=N maps, 128 by default)
+// egress_backpressure
+//              -               the checks of egress_order with two soft sequences on every channel while
+//                              egr_ready is random at 25, 50 and 75 percent, then low for 200 to 2000
+//                              cycles between highs of 100 to 600, then high with one-cycle gaps while the
+//                              last maps drain (+backpressure_maps=N maps a pattern, 8 by default)
 // Every run also checks R2 and P6: no second command for a context and step, no command to a reserved
 // die or to a die whose die_ready has been low since its release, the oldest ready head of each kind
 // first, at most two soft sequences a channel until their maps start on egr_*, valid and data held on

@@ -11,6 +11,8 @@ module twill_rdu_tb;
   real period_ns = 1.111;
   int contexts = 128;
   longint cycle_limit = 200000;
+  int egress_maps = 128;
+  int backpressure_maps = 8;              // maps checked under each egr_ready pattern
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -234,7 +236,13 @@ module twill_rdu_tb;
 
   // egress sink
   int egr_ready_percent = 80;
-  int egr_ready_mode = 0;                 // 0 random, 1 held high, 2 held low
+  int egr_ready_mode = 0;                 // 0 random, 1 held high, 2 held low, 3 stretches
+  int egr_low_shortest = 1;               // stretch lengths in cycles
+  int egr_low_longest = 1;
+  int egr_high_shortest = 1;
+  int egr_high_longest = 1;
+  bit egr_stretch_high = 1'b1;
+  longint egr_stretch_end = 0;
   bit map_open = 1'b0;
   rdu_context map_context;
   int map_beat = 0;
@@ -261,6 +269,54 @@ module twill_rdu_tb;
   logic [15:0] last_soft_command_tag [CHANNELS];
   int rejects_seen = 0;
   longint ready_low_cycles = 0;
+  logic [63:0] command_log [int][$];      // every command of a logged tag, in order
+
+  // egress order and wait
+  bit egress_watch = 1'b0;
+  bit egress_trace = 1'b0;
+  int egress_checked = 0;
+  int egress_most_ahead = 0;
+  longint egress_longest_wait = 0;
+  string egress_worst = "none";
+  string egress_pattern = "egr_ready high";
+  longint pattern_start = 0;
+  int pattern_checked = 0;
+  int pattern_most_ahead = 0;
+  longint pattern_longest_wait = 0;
+
+  // reports returned for a disabled channel
+  logic [127:0] disabled_reports [logic [27:0]];  // by the reject word that returns them
+  logic [127:0] returned_reports [$];
+  bit returned_tags [int];
+  int resent_count = 0;
+
+  // writes that meet open contexts
+  localparam int ROWS = 7;
+  localparam int PARK_DIE = 13;
+  localparam int ENABLE_CHANNEL = 9;
+  localparam logic [11:0] LIGHT = 12'h010;
+  localparam logic [11:0] HEAVY = 12'hfff;
+  string row_names [ROWS] = '{"DEFAULT_STEP", "LAST_STEP", "MAX_HARD", "SOFT_WEIGHT", "SENSES, DELTA", "AGING_SHIFT",
+                              "CHANNEL_ENABLE"};
+  bit meeting = 1'b0;
+  longint config_accepted = 0;
+  int row_writes [ROWS];
+  int met [ROWS][5];                      // ready hard, ready soft, sensing, map, waiting
+
+  class case_record;
+    logic [15:0] tag;
+    int channel;
+    int die;
+    string what;
+    bit rejected;                         // the model must return the report
+    bit accepted;
+    outcome_e outcome;
+    int mark;                             // commands of the tag logged before the report
+    logic [63:0] expected [$];
+  endclass
+
+  case_record cases [$];
+  case_record case_open [int];            // by tag, until the report is taken
 
   // RANDOM
   function automatic int unsigned random_next();
@@ -371,6 +427,8 @@ module twill_rdu_tb;
                                             lost_passes.size() % 2 ? entry.step : 6'(17 + random_below(20))));
     end
     model.reset();
+    disabled_reports.delete();
+    returned_reports.delete();
     link_packets.delete();
     link_due.delete();
     held_channel.delete();
@@ -519,6 +577,8 @@ module twill_rdu_tb;
       error = model.command(channel, word, cycle);
       if (error != "")
         fail(error);
+      if (command_log.exists(int'(word[61:46])))
+        command_log[int'(word[61:46])].push_back(word);
       if (watch_accept.exists(int'(word[61:46])) && !watch_command.exists(int'(word[61:46])))
         watch_command[int'(word[61:46])] = cycle;
       die = int'(word[45:42]);
@@ -599,10 +659,69 @@ module twill_rdu_tb;
       if (error != "")
         fail(error);
       rejects_seen++;
+      if (rpt_reject_data[27:26] == REASON_DISABLED && disabled_reports.exists(rpt_reject_data)) begin
+        returned_reports.push_back(disabled_reports[rpt_reject_data]);
+        returned_tags[int'(rpt_reject_data[23:8])] = 1'b1;
+        disabled_reports.delete(rpt_reject_data);
+      end
     end
     error = model.overdue_reject(cycle, REJECT_LIMIT);
     if (error != "")
       fail(error);
+  endtask
+
+  // RETURNED REPORTS
+  // A report returned for a disabled channel is sent again once the model has the channel enabled, since
+  // its context keeps waiting for it. A returned first failure is planned again, as it opens a context.
+  task automatic send_returned();
+    logic [127:0] kept [$];
+    logic [127:0] packet;
+    int channel;
+    int die;
+    foreach (returned_reports[index]) begin
+      packet = returned_reports[index];
+      channel = int'(packet[109:106]);
+      die = int'(packet[105:102]);
+      if (!model.channel_enable[channel]) begin
+        kept.push_back(packet);
+        continue;
+      end
+      if (packet[127:126] == KIND_FAILURE && model.find(4'(channel), 4'(die), packet[125:110]) == null)
+        planned[channel][die]++;
+      link_push(packet, cycle);
+      resent_count++;
+    end
+    returned_reports = kept;
+  endtask
+
+  // EGRESS ORDER AND WAIT
+  // Maps that start on egr_* in the cycle of the finish count as started ahead of the finished map.
+  task automatic check_egress(rdu_context entry);
+    string error;
+    longint waited;
+    waited = cycle - entry.sense_end_cycle;
+    if (egress_trace)
+      $display("egress map of %s finished at cycle %0d, first beat at %0d, %0d maps ahead", entry.name(),
+               entry.sense_end_cycle, cycle, entry.maps_ahead);
+    error = model.channel_order(entry);
+    if (error == "")
+      error = model.map_bound(entry, cycle);
+    if (error != "")
+      fail($sformatf("%s under %s", error, egress_pattern));
+
+    if (entry.maps_ahead > egress_most_ahead) begin
+      egress_most_ahead = entry.maps_ahead;
+      egress_worst = $sformatf("%s, finished at cycle %0d, first beat at %0d under %s", entry.name(),
+                               entry.sense_end_cycle, cycle, egress_pattern);
+    end
+    if (waited > egress_longest_wait)
+      egress_longest_wait = waited;
+    if (entry.maps_ahead > pattern_most_ahead)
+      pattern_most_ahead = entry.maps_ahead;
+    if (waited > pattern_longest_wait)
+      pattern_longest_wait = waited;
+    egress_checked++;
+    pattern_checked++;
   endtask
 
   // EGRESS SINK
@@ -616,6 +735,8 @@ module twill_rdu_tb;
         error = model.map_begin(int'(egr_channel), int'(egr_die), egr_tag, cycle, map_context);
         if (error != "")
           fail(error);
+        if (egress_watch)
+          check_egress(map_context);
         map_open = 1'b1;
         map_beat = 0;
         map_tag = egr_tag;
@@ -644,6 +765,16 @@ module twill_rdu_tb;
     case (egr_ready_mode)
       1: egr_ready <= 1'b1;
       2: egr_ready <= 1'b0;
+      3: begin
+        if (cycle >= egr_stretch_end) begin
+          egr_stretch_high = !egr_stretch_high;
+          if (egr_stretch_high)
+            egr_stretch_end = cycle + egr_high_shortest + random_below(egr_high_longest - egr_high_shortest + 1);
+          else
+            egr_stretch_end = cycle + egr_low_shortest + random_below(egr_low_longest - egr_low_shortest + 1);
+        end
+        egr_ready <= egr_stretch_high;
+      end
       default: egr_ready <= chance(egr_ready_percent);
     endcase
   endtask
@@ -655,9 +786,17 @@ module twill_rdu_tb;
     int channel;
     int die;
     if (judge && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+      if (meeting && presented_packet[127:126] == KIND_CONFIG)
+        tally_write(presented_packet);
       outcome = model.accept(presented_packet, cycle, touched);
       channel = int'(presented_packet[109:106]);
       die = int'(presented_packet[105:102]);
+      if (presented_packet[127:126] == KIND_CONFIG)
+        config_accepted++;
+      if (outcome == OUTCOME_REJECTED && presented_packet[127] == 1'b0 && !model.channel_enable[channel])
+        disabled_reports[reject_word(REASON_DISABLED, presented_packet)] = presented_packet;
+      if (presented_packet[127] == 1'b0 && case_open.exists(int'(presented_packet[125:110])))
+        note_case(int'(presented_packet[125:110]), outcome, touched);
       if (outcome == OUTCOME_FREED)
         planned[channel][die]--;
       if (outcome == OUTCOME_REJECTED && presented_packet[127:126] == KIND_FAILURE && touched == null)
@@ -694,6 +833,7 @@ module twill_rdu_tb;
     if (judge) begin
       watch_commands();
       watch_rejects();
+      send_returned();
     end
     watch_holds();
     drive_senses();
@@ -718,7 +858,7 @@ module twill_rdu_tb;
   endfunction
 
   function automatic bit settled();
-    if (!link_idle() || held_command.size() > 0 || map_open)
+    if (!link_idle() || held_command.size() > 0 || map_open || returned_reports.size() > 0)
       return 1'b0;
     if (model.live_total() != 0 || model.expected_rejects.size() != 0 || model.any_reserved())
       return 1'b0;
@@ -730,8 +870,9 @@ module twill_rdu_tb;
 
   function automatic string leftover();
     string text;
-    text = $sformatf("%0d contexts live, %0d packets queued, %0d rejects owed, %0d reports held",
-                     model.live_total(), link_due.size(), model.expected_rejects.size(), held_command.size());
+    text = $sformatf("%0d contexts live, %0d packets queued, %0d rejects owed, %0d reports held, %0d returned",
+                     model.live_total(), link_due.size(), model.expected_rejects.size(), held_command.size(),
+                     returned_reports.size());
     foreach (model.contexts[key]) begin
       text = {text, $sformatf(", first %s in state %s", model.contexts[key].name(), model.contexts[key].state.name())};
       break;
@@ -815,9 +956,8 @@ module twill_rdu_tb;
   endtask
 
   // CONFIGURATION WRITES
-  // A write is held back while a context that it would change is in flight, since it is open whether
-  // SENSES and DELTA bind at the report or at the pick, and whether a count or step beyond a lowered
-  // limit wraps.
+  // A write is held back while a context that it would change is in flight, so that the earlier phases of a
+  // run see each setting on its own. The last phase of the config run makes such writes on purpose.
   function automatic bit config_safe(logic [7:0] address, logic [31:0] data);
     rdu_context entry;
     if (presenting)
@@ -828,8 +968,6 @@ module twill_rdu_tb;
           && (data[18:16] != model.senses_field || data[22:20] != model.delta))
         return 1'b0;
       if (address == ADDRESS_SOFT && !entry.is_soft && entry.hard_count >= int'(data[3:0]))
-        return 1'b0;
-      if (address == ADDRESS_RETRY && entry.step >= data[13:8])
         return 1'b0;
     end
     return 1'b1;
@@ -1353,7 +1491,7 @@ module twill_rdu_tb;
   task automatic run_config();
     rdu_context entry;
     logic [15:0] tag;
-    logic [15:0] wrap_tag;
+    logic [15:0] end_tag;
     logic [15:0] enabled_tag;
     logic [15:0] count_tag;
     int rejected;
@@ -1374,15 +1512,15 @@ module twill_rdu_tb;
     write_config(ADDRESS_RETRY, {18'h0, 6'd43, 2'b0, 6'd40});
     wait_cycles(2);
 
-    // a fresh die and zone starts at DEFAULT_STEP, and a failure at LAST_STEP wraps to step 0
+    // a fresh die and zone starts at DEFAULT_STEP, and a failure at LAST_STEP goes soft at LAST_STEP
     hold_die[14][15] = 1'b1;
-    wrap_tag = new_tag();
-    watch_tag(wrap_tag);
-    first_failure_at(14, 15, 14'h3abc, wrap_tag);
-    wait_command(int'(wrap_tag), 2000, "config: DEFAULT_STEP");
+    end_tag = new_tag();
+    watch_tag(end_tag);
+    first_failure_at(14, 15, 14'h3abc, end_tag);
+    wait_command(int'(end_tag), 2000, "config: DEFAULT_STEP");
     drop_holds(14, 15);
-    entry = model.find(4'd14, 4'd15, wrap_tag);
-    link_push(report_packet(KIND_FAILURE, wrap_tag, 4'd14, 4'd15, entry.block, entry.page, 12'h010, 6'd43), cycle);
+    entry = model.find(4'd14, 4'd15, end_tag);
+    link_push(report_packet(KIND_FAILURE, end_tag, 4'd14, 4'd15, entry.block, entry.page, 12'h010, 6'd43), cycle);
     wait_cycles(600);
 
     // five senses at a wider spacing, and soft after two hard retries
@@ -1460,6 +1598,591 @@ module twill_rdu_tb;
     failure_weights = 12'h800;
     fail_limit = 99;
     wait_cycles(600);
+
+    writes_in_traffic();
+  endtask
+
+  // WRITES THAT MEET OPEN CONTEXTS
+  // Every register field is written in traffic with no wait for a quiet moment. Each write is counted against
+  // the state of every context it meets, from the model in the cycle the write is taken on rpt_*, and every
+  // pair of register and state in the interface's table must be met at least once. Directed contexts on dies
+  // 8 to 11 of channels 0 to 5 and dies 1 to 8 of channel 9 take the sharp cases, with their reports sent by
+  // the phase. Each case compares the commands that follow its report with those the model gave at the report.
+  function automatic int state_column(rdu_context entry);
+    case (entry.state)
+      STATE_READY: return entry.is_soft ? 1 : 0;
+      STATE_SENSING: return 2;
+      STATE_MAP: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic void tally_write(logic [127:0] packet);
+    logic [31:0] data;
+    logic [15:0] channels;
+    bit rows [ROWS];
+    int column;
+    data = packet[31:0];
+    channels = '1;
+    foreach (rows[row])
+      rows[row] = 1'b0;
+    case (packet[119:112])
+      ADDRESS_RETRY: begin
+        rows[0] = data[5:0] != model.default_step;
+        rows[1] = data[13:8] != model.last_step;
+      end
+      ADDRESS_SOFT: begin
+        rows[2] = data[3:0] != model.max_hard;
+        rows[3] = data[15:4] != model.soft_weight;
+        rows[4] = data[18:16] != model.senses_field || data[22:20] != model.delta;
+      end
+      ADDRESS_AGING: rows[5] = data[3:0] != model.aging_shift;
+      ADDRESS_CHANNEL_ENABLE: begin
+        channels = data[15:0] ^ model.channel_enable;
+        rows[6] = channels != '0;
+      end
+      default: ;
+    endcase
+    foreach (rows[row]) begin
+      if (!rows[row])
+        continue;
+      row_writes[row]++;
+      foreach (model.contexts[key])
+        if (channels[model.contexts[key].channel]) begin
+          column = state_column(model.contexts[key]);
+          met[row][column]++;
+        end
+    end
+  endfunction
+
+  task automatic report_meetings();
+    for (int row = 0; row < ROWS; row++)
+      $display("config writes %s: %0d writes met %0d ready hard, %0d ready soft, %0d sensing, %0d maps, %0d waiting",
+               row_names[row], row_writes[row], met[row][0], met[row][1], met[row][2], met[row][3], met[row][4]);
+    for (int row = 0; row < ROWS; row++) begin
+      if (met[row][0] + met[row][1] == 0)
+        fail($sformatf("config: %s was never written while a context was ready", row_names[row]));
+      if (met[row][2] + met[row][3] == 0)
+        fail($sformatf("config: %s was never written while a soft sequence ran", row_names[row]));
+      if (met[row][4] == 0)
+        fail($sformatf("config: %s was never written while a context waited for its report", row_names[row]));
+    end
+  endtask
+
+  // directed cases
+  function automatic void note_case(int tag, outcome_e outcome, rdu_context touched);
+    case_record record;
+    record = case_open[tag];
+    case_open.delete(tag);
+    record.accepted = 1'b1;
+    record.outcome = outcome;
+    record.mark = command_log[tag].size();
+    if (touched != null && touched.state == STATE_READY && outcome != OUTCOME_REJECTED)
+      for (int index = 0; index < (touched.is_soft ? touched.senses : 1); index++)
+        record.expected.push_back(touched.command_word(index));
+  endfunction
+
+  task automatic expect_case(logic [15:0] tag, int channel, int die, bit rejected, string what);
+    case_record record;
+    record = new();
+    record.tag = tag;
+    record.channel = channel;
+    record.die = die;
+    record.rejected = rejected;
+    record.what = what;
+    cases.push_back(record);
+    case_open[int'(tag)] = record;
+    if (!command_log.exists(int'(tag)))
+      command_log[int'(tag)] = {};
+  endtask
+
+  task automatic send_case(logic [1:0] kind, logic [15:0] tag, int channel, int die, logic [13:0] block,
+                           logic [11:0] page, logic [11:0] weight, logic [5:0] step, bit rejected, string what);
+    expect_case(tag, channel, die, rejected, what);
+    link_push(report_packet(kind, tag, 4'(channel), 4'(die), block, page, weight, step), cycle);
+  endtask
+
+  task automatic open_case(int channel, int die, logic [2:0] zone, logic [11:0] weight, bit rejected, string what,
+                           output logic [15:0] tag);
+    tag = new_tag();
+    planned[channel][die]++;
+    send_case(KIND_FAILURE, tag, channel, die, {zone, 11'(random_below(2048))}, 12'(random_below(1 << 12)), weight,
+              6'(random_below(64)), rejected, what);
+  endtask
+
+  function automatic bit is_held(int channel, logic [15:0] tag);
+    foreach (held_command[index])
+      if (held_channel[index] == channel && held_command[index][61:46] == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_held(int channel, logic [15:0] tag, string what);
+    longint start;
+    start = cycle;
+    while (!is_held(channel, tag)) begin
+      if (cycle - start > 8000)
+        fail($sformatf("config: %s: no hard command for ch%0d tag %h", what, channel, tag));
+      wait_cycles(1);
+    end
+  endtask
+
+  // The decoder answers a held command with the report that the case needs, at the step of the command.
+  task automatic answer_case(logic [1:0] kind, int channel, logic [15:0] tag, logic [11:0] weight, bit rejected,
+                             string what);
+    logic [63:0] word;
+    for (int index = 0; index < held_command.size(); index++)
+      if (held_channel[index] == channel && held_command[index][61:46] == tag) begin
+        word = held_command[index];
+        held_channel.delete(index);
+        held_command.delete(index);
+        send_case(kind, tag, channel, int'(word[45:42]), word[41:28], word[27:16], weight, word[15:10], rejected,
+                  what);
+        return;
+      end
+    fail($sformatf("config: %s: no held command for ch%0d tag %h", what, channel, tag));
+  endtask
+
+  task automatic wait_context(int channel, int die, logic [15:0] tag, context_state_e state, string what);
+    rdu_context entry;
+    longint start;
+    start = cycle;
+    forever begin
+      entry = model.find(4'(channel), 4'(die), tag);
+      if (entry != null && entry.state == state)
+        break;
+      if (cycle - start > 12000)
+        fail($sformatf("config: %s: ch%0d die %0d tag %h never %s", what, channel, die, tag, state.name()));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic wait_open(int channel, int die, logic [15:0] tag, string what);
+    longint start;
+    start = cycle;
+    while (model.find(4'(channel), 4'(die), tag) == null) begin
+      if (cycle - start > 2000)
+        fail($sformatf("config: %s: ch%0d die %0d tag %h never opened", what, channel, die, tag));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic wait_closed(int channel, int die, logic [15:0] tag, string what);
+    longint start;
+    start = cycle;
+    while (model.find(4'(channel), 4'(die), tag) != null) begin
+      if (cycle - start > 12000)
+        fail($sformatf("config: %s: ch%0d die %0d tag %h still open", what, channel, die, tag));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic require(bit condition, string what);
+    if (!condition)
+      fail($sformatf("config: case not met: %s", what));
+  endtask
+
+  function automatic string case_commands(logic [63:0] words [$]);
+    string text;
+    if (words.size() == 0)
+      return "no command";
+    text = $sformatf("%s step %0d", words[0][63:62] == COMMAND_SOFT ? "soft" : "hard", words[0][15:10]);
+    if (words[0][63:62] == COMMAND_SOFT) begin
+      text = {text, " offsets"};
+      foreach (words[index])
+        text = {text, $sformatf(" %0d", $signed(words[index][9:4]))};
+    end
+    return text;
+  endfunction
+
+  task automatic confirm_cases();
+    case_record record;
+    longint start;
+    int tag;
+    foreach (cases[index]) begin
+      record = cases[index];
+      tag = int'(record.tag);
+      stage = $sformatf("case %s", record.what);
+      start = cycle;
+      while (!record.accepted) begin
+        if (cycle - start > DRAIN_LIMIT)
+          fail($sformatf("config: %s: the report of ch%0d tag %h was never taken", record.what, record.channel, tag));
+        wait_cycles(1);
+      end
+      if (record.rejected != (record.outcome == OUTCOME_REJECTED))
+        fail($sformatf("config: %s did not happen: the model gave %s for ch%0d die %0d tag %h", record.what,
+                       record.outcome.name(), record.channel, record.die, tag));
+      while (command_log[tag].size() < record.mark + record.expected.size()) begin
+        if (cycle - start > DRAIN_LIMIT)
+          fail($sformatf("config: %s: ch%0d tag %h has %0d of its %0d commands", record.what, record.channel, tag,
+                         command_log[tag].size() - record.mark, record.expected.size()));
+        wait_cycles(1);
+      end
+      foreach (record.expected[position])
+        if (command_log[tag][record.mark + position] !== record.expected[position])
+          fail($sformatf("config: %s: ch%0d command %s, the model gave %s at the report", record.what, record.channel,
+                         describe_command(command_log[tag][record.mark + position]),
+                         describe_command(record.expected[position])));
+      $display("config case %s: ch%0d die %0d tag %h %s, %s", record.what, record.channel, record.die, record.tag,
+               record.outcome.name(), case_commands(record.expected));
+    end
+  endtask
+
+  task automatic write_now(logic [7:0] address, logic [31:0] data, logic [127:0] follow = '0);
+    longint start;
+    longint taken;
+    stage = $sformatf("write of register %h in traffic", address);
+    start = cycle;
+    while (count_ready(1'b0) == 0 || count_ready(1'b1) == 0 || count_state(STATE_SENSING) == 0
+           || count_state(STATE_WAITING) == 0) begin
+      if (cycle - start > 4000)
+        fail($sformatf("config: no moment with contexts in every state for the write of register %h", address));
+      wait_cycles(1);
+    end
+    taken = config_accepted;
+    link_push(config_packet(address, data), cycle);
+    if (follow != '0)
+      link_push(follow, cycle);
+    while (config_accepted == taken) begin
+      if (cycle - start > 8000)
+        fail($sformatf("config: write of register %h never taken", address));
+      wait_cycles(1);
+    end
+  endtask
+
+  function automatic int count_ready(bit is_soft);
+    int count;
+    count = 0;
+    foreach (model.contexts[key])
+      if (model.contexts[key].state == STATE_READY && model.contexts[key].is_soft == is_soft)
+        count++;
+    return count;
+  endfunction
+
+  function automatic logic [31:0] retry_value(logic [5:0] default_step, logic [5:0] last_step);
+    return {18'h0, last_step, 2'b0, default_step};
+  endfunction
+
+  function automatic logic [31:0] soft_value(logic [3:0] max_hard, logic [11:0] weight, logic [2:0] senses,
+                                             logic [2:0] delta);
+    return {9'h0, delta, 1'b0, senses, weight, max_hard};
+  endfunction
+
+  task automatic store_history(int channel, int die, logic [2:0] zone, logic [5:0] step);
+    link_push(report_packet(KIND_PASS, new_tag(), 4'(channel), 4'(die), {zone, 11'(random_below(2048))}, 12'h0,
+                            12'h001, step), cycle);
+  endtask
+
+  function automatic logic [2:0] fresh_zone(int channel, int die);
+    for (int zone = 0; zone < ZONES; zone++)
+      if (!model.history_valid[channel][die][zone])
+        return 3'(zone);
+    return 3'd7;
+  endfunction
+
+  function automatic bit channel_busy(int channel, int first_die, int last_die);
+    for (int die = first_die; die <= last_die; die++)
+      if (planned[channel][die] != 0 || model.live[channel][die] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic writes_in_traffic();
+    rdu_context entry;
+    logic [15:0] above_last;
+    logic [15:0] at_last;
+    logic [15:0] pass_above;
+    logic [15:0] pass_again;
+    logic [15:0] ready_hard;
+    logic [15:0] ready_soft;
+    logic [15:0] count_two;
+    logic [15:0] count_one;
+    logic [15:0] count_zero;
+    logic [15:0] zero_waiting;
+    logic [15:0] zero_light;
+    logic [15:0] zero_heavy;
+    logic [15:0] weight_waiting;
+    logic [15:0] default_waiting;
+    logic [15:0] default_fresh;
+    logic [15:0] map_leaving;
+    logic [15:0] sensing;
+    logic [15:0] kept_failure;
+    logic [15:0] kept_pass;
+    logic [15:0] kept_retry;
+    logic [15:0] filler;
+    logic [15:0] first_disabled;
+    logic [15:0] pass_disabled;
+    logic [15:0] full_tag;
+    logic [15:0] parked_hard [2];
+    logic [15:0] parked_soft [2];
+    logic [15:0] returned [$];
+    int returned_dies [$];
+    logic [2:0] zone;
+    longint start;
+    longint phase_start;
+    longint writes_done;
+
+    stage = "writes that meet open contexts";
+    phase_start = cycle;
+    meeting = 1'b1;
+    soft_channels = 16'hfc00;
+    hard_channels = '1;
+    soft_target = 1;
+    hard_permille = 80;
+    pass_percent = 75;
+    soft_fail_percent = 0;
+    failure_weights = 12'h0c0;
+    fail_limit = 99;
+    all_channels(90, 100);
+    for (int channel = 0; channel < 6; channel++)
+      for (int die = 8; die < 12; die++)
+        excluded[channel][die] = 1'b1;
+    for (int die = 1; die < 9; die++)
+      excluded[ENABLE_CHANNEL][die] = 1'b1;
+
+    // READY OVER EVERY WRITE
+    // A hard and a soft context wait on die 13 of ch6 and ch7, held off by die_ready until the last write.
+    // These channels take no soft traffic, so the soft ones find a free buffer and form no aged hold.
+    for (int channel = 6; channel < 8; channel++) begin
+      excluded[channel][PARK_DIE] = 1'b1;
+      gate_die[channel][PARK_DIE] = 1'b1;
+    end
+    wait_cycles(4);
+    for (int channel = 6; channel < 8; channel++) begin
+      open_case(channel, PARK_DIE, 3'd4, LIGHT, 1'b0, "ready hard over every write", parked_hard[channel - 6]);
+      open_case(channel, PARK_DIE, 3'd4, HEAVY, 1'b0, "ready soft over every write", parked_soft[channel - 6]);
+    end
+    for (int channel = 6; channel < 8; channel++) begin
+      wait_context(channel, PARK_DIE, parked_hard[channel - 6], STATE_READY, "parked hard");
+      wait_context(channel, PARK_DIE, parked_soft[channel - 6], STATE_READY, "parked soft");
+    end
+
+    // BASELINE
+    write_now(ADDRESS_RETRY, retry_value(6'd12, 6'd50));
+    write_now(ADDRESS_SOFT, soft_value(4'd8, 12'h800, 3'd3, 3'd2));
+
+    // CH9 CONTEXTS
+    // The soft sequence of die 4 starts here, so that it senses while the other writes are made.
+    stage = "dies 1 to 8 of ch9 emptied";
+    start = cycle;
+    while (channel_busy(ENABLE_CHANNEL, 1, 8)) begin
+      if (cycle - start > 12000)
+        fail("config: dies 1 to 8 of ch9 still busy");
+      wait_cycles(1);
+    end
+    for (int die = 1; die < 4; die++)
+      hold_die[ENABLE_CHANNEL][die] = 1'b1;
+    open_case(9, 4, 3'd0, HEAVY, 1'b0, "soft sequence whose map leaves while ch9 is disabled", map_leaving);
+    open_case(9, 1, 3'd0, LIGHT, 1'b0, "first failure waiting when ch9 is disabled", kept_failure);
+    open_case(9, 2, 3'd0, LIGHT, 1'b0, "first failure waiting when ch9 is disabled", kept_pass);
+    for (int slot = 1; slot < model.contexts_per_die; slot++)
+      open_case(9, 2, 3'd0, LIGHT, 1'b0, "first failure filling die 2 of ch9", filler);
+    wait_open(9, 4, map_leaving, "first soft sequence of ch9");
+
+    // DIRECTED CONTEXTS
+    store_history(0, 8, 3'd1, 6'd30);
+    store_history(1, 8, 3'd1, 6'd20);
+    store_history(2, 8, 3'd1, 6'd35);
+    store_history(3, 8, 3'd1, 6'd40);
+    store_history(3, 9, 3'd1, 6'd40);
+    for (int channel = 0; channel < 3; channel++)
+      store_history(channel, 9, 3'd2, 6'd5);
+    store_history(5, 10, 3'd2, 6'd5);
+    store_history(3, 10, 3'd2, 6'd5);
+    for (int channel = 0; channel < 6; channel++)
+      for (int die = 8; die < 12; die++)
+        hold_die[channel][die] = 1'b1;
+    gate_die[3][8] = 1'b1;
+    gate_die[3][9] = 1'b1;
+    wait_cycles(4);
+    open_case(0, 8, 3'd1, LIGHT, 1'b0, "first failure from an entry of 30", above_last);
+    open_case(1, 8, 3'd1, LIGHT, 1'b0, "first failure from an entry of 20", at_last);
+    open_case(2, 8, 3'd1, LIGHT, 1'b0, "first failure from an entry of 35", pass_above);
+    open_case(3, 8, 3'd1, LIGHT, 1'b0, "ready hard at 40 over a LAST_STEP write of 20", ready_hard);
+    open_case(3, 9, 3'd1, HEAVY, 1'b0, "ready soft at 40 over RETRY and SOFT writes", ready_soft);
+    open_case(0, 9, 3'd2, LIGHT, 1'b0, "first failure from an entry of 5", count_two);
+    open_case(1, 9, 3'd2, LIGHT, 1'b0, "first failure from an entry of 5", count_one);
+    open_case(2, 9, 3'd2, LIGHT, 1'b0, "first failure from an entry of 5", count_zero);
+    open_case(3, 10, 3'd2, LIGHT, 1'b0, "first failure from an entry of 5", zero_waiting);
+    open_case(5, 10, 3'd2, LIGHT, 1'b0, "first failure from an entry of 5", weight_waiting);
+    zone = fresh_zone(1, 11);
+    require(!model.history_valid[1][11][zone], "a zone of ch1 die 11 with no shift-history entry");
+    open_case(1, 11, zone, LIGHT, 1'b0, "first failure at DEFAULT_STEP 12", default_waiting);
+    for (int failures = 0; failures < 2; failures++) begin
+      wait_held(0, count_two, "retry count 2");
+      answer_case(KIND_FAILURE, 0, count_two, LIGHT, 1'b0, "hard retry before MAX_HARD is lowered");
+    end
+    wait_held(1, count_one, "retry count 1");
+    answer_case(KIND_FAILURE, 1, count_one, LIGHT, 1'b0, "hard retry before MAX_HARD is lowered");
+    wait_held(0, above_last, "waiting at 30");
+    wait_held(1, at_last, "waiting at 20");
+    wait_held(2, pass_above, "waiting at 35");
+    wait_held(0, count_two, "waiting with count 2");
+    wait_held(1, count_one, "waiting with count 1");
+    wait_held(2, count_zero, "waiting with count 0");
+    wait_held(3, zero_waiting, "waiting with count 0");
+    wait_held(5, weight_waiting, "waiting with count 0");
+    wait_held(1, default_waiting, "waiting at DEFAULT_STEP");
+    wait_context(3, 8, ready_hard, STATE_READY, "ready hard");
+    wait_context(3, 9, ready_soft, STATE_READY, "ready soft");
+
+    // LAST_STEP LOWERED TO 20, DEFAULT_STEP RAISED TO 33
+    write_now(ADDRESS_RETRY, retry_value(6'd33, 6'd20));
+    entry = model.find(4'd0, 4'd8, above_last);
+    require(entry.state == STATE_WAITING && entry.step > model.last_step, "ch0 waiting above LAST_STEP");
+    answer_case(KIND_FAILURE, 0, above_last, LIGHT, 1'b0, "failure at a step above a lowered LAST_STEP");
+    entry = model.find(4'd1, 4'd8, at_last);
+    require(entry.state == STATE_WAITING && entry.step == model.last_step, "ch1 waiting at LAST_STEP");
+    answer_case(KIND_FAILURE, 1, at_last, LIGHT, 1'b0, "failure at a step equal to a lowered LAST_STEP");
+    entry = model.find(4'd2, 4'd8, pass_above);
+    require(entry.state == STATE_WAITING && entry.step > model.last_step, "ch2 waiting above LAST_STEP");
+    answer_case(KIND_PASS, 2, pass_above, LIGHT, 1'b0, "pass at a step above a lowered LAST_STEP");
+    entry = model.find(4'd3, 4'd8, ready_hard);
+    require(entry.state == STATE_READY && entry.step > model.last_step, "ch3 ready above LAST_STEP");
+    gate_die[3][8] = 1'b0;
+    answer_case(KIND_FAILURE, 1, default_waiting, LIGHT, 1'b0, "failure of a context opened before DEFAULT_STEP 33");
+    zone = fresh_zone(0, 11);
+    require(!model.history_valid[0][11][zone], "a zone of ch0 die 11 with no shift-history entry");
+    open_case(0, 11, zone, LIGHT, 1'b0, "first failure after DEFAULT_STEP 33, above LAST_STEP", default_fresh);
+    wait_closed(2, 8, pass_above, "pass above LAST_STEP");
+    require(model.history_valid[2][8][1] && model.history_step[2][8][1] > model.last_step,
+            "ch2 die 8 entry above LAST_STEP");
+    open_case(2, 8, 3'd1, LIGHT, 1'b0, "first failure from that pass, above LAST_STEP", pass_again);
+    wait_held(2, pass_again, "first failure above LAST_STEP");
+    answer_case(KIND_FAILURE, 2, pass_again, LIGHT, 1'b0, "failure of a first failure above LAST_STEP");
+
+    // Traffic that meets LAST_STEP 20 turns soft, which fills the map buffers, so the table is restored soon.
+    write_now(ADDRESS_RETRY, retry_value(6'd12, 6'd50));
+
+    // MAX_HARD LOWERED TO 2, FOUR SENSES AT A SPACING OF 3
+    write_now(ADDRESS_SOFT, soft_value(4'd2, 12'h800, 3'd4, 3'd3));
+    entry = model.find(4'd0, 4'd9, count_two);
+    require(entry.state == STATE_WAITING && entry.hard_count >= int'(model.max_hard) && entry.step < model.last_step,
+            "ch0 waiting with a count at MAX_HARD");
+    entry = model.find(4'd1, 4'd9, count_one);
+    require(entry.state == STATE_WAITING && entry.hard_count + 1 == int'(model.max_hard)
+            && entry.step < model.last_step, "ch1 waiting with a count one below MAX_HARD");
+    entry = model.find(4'd2, 4'd9, count_zero);
+    require(entry.state == STATE_WAITING && entry.hard_count + 1 < int'(model.max_hard), "ch2 waiting below MAX_HARD");
+
+    // The soft context of die 9 of ch0 stays ready over the next SENSES and DELTA write.
+    gate_die[0][9] = 1'b1;
+    wait_cycles(4);
+    answer_case(KIND_FAILURE, 0, count_two, LIGHT, 1'b0, "count above a lowered MAX_HARD, ready over a SENSES write");
+    answer_case(KIND_FAILURE, 1, count_one, LIGHT, 1'b0, "count reaching a lowered MAX_HARD");
+    answer_case(KIND_FAILURE, 2, count_zero, LIGHT, 1'b0, "count below a lowered MAX_HARD");
+    wait_context(0, 9, count_two, STATE_READY, "soft after MAX_HARD 2");
+    wait_held(2, count_zero, "hard after MAX_HARD 2");
+
+    // MAX_HARD 0, THREE SENSES AT A SPACING OF 1
+    write_now(ADDRESS_SOFT, soft_value(4'd0, 12'h800, 3'd3, 3'd1));
+    answer_case(KIND_FAILURE, 3, zero_waiting, LIGHT, 1'b0, "first retry under MAX_HARD 0");
+    answer_case(KIND_FAILURE, 2, count_zero, LIGHT, 1'b0, "second retry under MAX_HARD 0");
+    open_case(0, 10, 3'd3, LIGHT, 1'b0, "light first failure under MAX_HARD 0", zero_light);
+    open_case(4, 10, 3'd3, HEAVY, 1'b0, "heavy first failure under MAX_HARD 0", zero_heavy);
+    gate_die[0][9] = 1'b0;
+    gate_die[3][9] = 1'b0;
+
+    // SOFT_WEIGHT LOWERED TO 0x100
+    write_now(ADDRESS_SOFT, soft_value(4'd8, 12'h100, 3'd3, 3'd2));
+    entry = model.find(4'd5, 4'd10, weight_waiting);
+    require(entry.state == STATE_WAITING && entry.hard_count + 1 < int'(model.max_hard) && entry.step < model.last_step
+            && model.soft_weight <= 12'h200, "ch5 waiting over a SOFT_WEIGHT write");
+    answer_case(KIND_FAILURE, 5, weight_waiting, 12'h200, 1'b0, "weight between the old and a lowered SOFT_WEIGHT");
+
+    // AGING_SHIFT, AND THE BASELINE AGAIN
+    write_now(ADDRESS_AGING, 32'h1);
+    write_now(ADDRESS_AGING, 32'h4);
+    write_now(ADDRESS_SOFT, soft_value(4'd8, 12'h800, 3'd3, 3'd2));
+
+    // READY HARD RETRY OF CH9
+    open_case(9, 3, 3'd0, LIGHT, 1'b0, "first failure of a hard retry of ch9", kept_retry);
+    wait_held(9, kept_retry, "hard retry of ch9");
+    gate_die[ENABLE_CHANNEL][3] = 1'b1;
+    wait_cycles(4);
+    answer_case(KIND_FAILURE, 9, kept_retry, LIGHT, 1'b0, "ready hard retry when ch9 is disabled");
+    hold_die[ENABLE_CHANNEL][3] = 1'b0;
+    wait_held(9, kept_failure, "waiting on ch9");
+    wait_held(9, kept_pass, "waiting on ch9");
+    wait_context(9, 3, kept_retry, STATE_READY, "ready hard retry of ch9");
+
+    // The second sequence starts while the first one senses its last page, so that it is still sensing when
+    // the bit is cleared. Egress stops once the first map is complete, which keeps that map in its buffer.
+    // Where the first sequence has already finished, another one is opened on the same die.
+    stage = "last sense of the first ch9 sequence";
+    start = cycle;
+    forever begin
+      entry = model.find(4'd9, 4'd4, map_leaving);
+      if (entry == null || entry.state == STATE_MAP) begin
+        open_case(9, 4, 3'd0, HEAVY, 1'b0, "soft sequence whose map leaves while ch9 is disabled", map_leaving);
+        wait_open(9, 4, map_leaving, "first soft sequence of ch9");
+        continue;
+      end
+      if (entry.state == STATE_SENSING && entry.senses_done == entry.senses - 1)
+        break;
+      if (cycle - start > 16000)
+        fail("config: the first soft sequence of ch9 never reached its last sense");
+      wait_cycles(1);
+    end
+    open_case(9, 5, 3'd0, HEAVY, 1'b0, "soft sequence sensing when ch9 is disabled", sensing);
+    wait_context(9, 4, map_leaving, STATE_MAP, "map of ch9");
+    egr_ready_mode = 2;
+
+    // CHANNEL_ENABLE CLEARED FOR CH9
+    write_now(ADDRESS_CHANNEL_ENABLE, 32'h0000_fdff);
+    egr_ready_mode = 0;
+    entry = model.find(4'd9, 4'd4, map_leaving);
+    require(entry != null && entry.state == STATE_MAP, "a map of ch9 in its buffer at the write");
+    answer_case(KIND_FAILURE, 9, kept_failure, LIGHT, 1'b1, "failure while ch9 is disabled");
+    answer_case(KIND_PASS, 9, kept_pass, LIGHT, 1'b1, "pass while ch9 is disabled");
+    open_case(9, 7, 3'd0, LIGHT, 1'b1, "first failure while ch9 is disabled", first_disabled);
+    pass_disabled = new_tag();
+    send_case(KIND_PASS, pass_disabled, 9, 8, 14'h0, 12'h0, 12'h001, 6'd9, 1'b1,
+              "pass with no context while ch9 is disabled");
+    gate_die[ENABLE_CHANNEL][3] = 1'b0;
+
+    // Every report of ch9 comes back, the kept contexts stay, and the soft sequences run on.
+    stage = "ch9 disabled";
+    returned = '{kept_failure, kept_pass, kept_retry, first_disabled, pass_disabled};
+    returned_dies = '{1, 2, 3, 7, 8};
+    start = cycle;
+    foreach (returned[index])
+      while (!returned_tags.exists(int'(returned[index]))) begin
+        if (cycle - start > 12000)
+          fail($sformatf("config: the report of ch9 tag %h was never returned", returned[index]));
+        wait_cycles(1);
+      end
+    wait_closed(9, 4, map_leaving, "map leaving while ch9 is disabled");
+    entry = model.find(4'd9, 4'd1, kept_failure);
+    require(entry != null && entry.state == STATE_WAITING, "ch9 failure context kept");
+    entry = model.find(4'd9, 4'd2, kept_pass);
+    require(entry != null && entry.state == STATE_WAITING, "ch9 pass context kept");
+    entry = model.find(4'd9, 4'd3, kept_retry);
+    require(entry != null && entry.state == STATE_WAITING, "ch9 retry context kept");
+    require(model.live[ENABLE_CHANNEL][2] == model.contexts_per_die, "die 2 of ch9 full of kept contexts");
+
+    // CHANNEL_ENABLE SET AGAIN
+    // A first failure to the full die goes right behind the write and ahead of the reports sent again, so it
+    // is rejected only if the disabled pass left its context in place.
+    foreach (returned[index])
+      expect_case(returned[index], ENABLE_CHANNEL, returned_dies[index], 1'b0, "report of ch9 sent again");
+    full_tag = new_tag();
+    planned[ENABLE_CHANNEL][2]++;
+    expect_case(full_tag, ENABLE_CHANNEL, 2, 1'b1, "first failure to die 2 of ch9, full of kept contexts");
+    write_now(ADDRESS_CHANNEL_ENABLE, 32'h0000_ffff,
+              report_packet(KIND_FAILURE, full_tag, 4'(ENABLE_CHANNEL), 4'd2, 14'h0123, 12'h045, LIGHT, 6'd0));
+
+    writes_done = cycle;
+    for (int channel = 6; channel < 8; channel++)
+      gate_die[channel][PARK_DIE] = 1'b0;
+    confirm_cases();
+    report_meetings();
+    $display("config writes: from cycle %0d, last write at %0d, cases confirmed at %0d, %0d reports returned for a disabled channel and sent again",
+             phase_start, writes_done, cycle, resent_count);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      for (int die = 0; die < DIES; die++)
+        gate_die[channel][die] = 1'b0;
+    meeting = 1'b0;
   endtask
 
   // COMMAND BACK-PRESSURE
@@ -1723,13 +2446,197 @@ module twill_rdu_tb;
       release_holds(channels[index], 13);
   endtask
 
+  // RETRY TABLE
+  // LAST_STEP is written as 10 once the shift-history entries are stored. Each channel takes one of four
+  // first failures, so that each kind is seen in four partitions: a walk from an entry of 8 to the end of
+  // the table, a light and a heavy failure that start from an entry of 20, and one that starts from
+  // DEFAULT_STEP, which is 30. The decoder fails every hard read with a light weight, so each hard context
+  // must go soft at LAST_STEP on its first failure at or after it, with no wrap to step 0.
+  function automatic string command_steps(logic [63:0] words [$]);
+    string text;
+    text = "";
+    foreach (words[index])
+      text = {text, index > 0 ? ", " : "", $sformatf("%s %0d", words[index][63:62] == COMMAND_SOFT ? "soft" : "hard",
+                                                     words[index][15:10])};
+    return text;
+  endfunction
+
+  function automatic string soft_steps(int step);
+    string text;
+    text = $sformatf("soft %0d", step);
+    for (int index = 1; index < model.soft_senses(); index++)
+      text = {text, $sformatf(", soft %0d", step)};
+    return text;
+  endfunction
+
+  task automatic run_retry_table();
+    logic [15:0] tags [CHANNELS];
+    string expected [CHANNELS];
+    string seen;
+    int die;
+    logic [2:0] zone;
+    logic [11:0] weight;
+    all_channels(100, 100);
+    egr_ready_mode = 1;
+    pass_percent = 0;
+    soft_fail_percent = 0;
+    failure_weights = 12'h100;
+    write_config(ADDRESS_SOFT, {9'h0, 3'd2, 1'b0, 3'd3, 12'h400, 4'd8});
+
+    // shift history, stored while LAST_STEP is 63
+    for (int channel = 0; channel < CHANNELS; channel++)
+      link_push(report_packet(KIND_PASS, new_tag(), 4'(channel), 4'd5, {3'd2, 11'h155}, 12'h0, 12'h001,
+                              channel % 4 == 0 ? 6'd8 : 6'd20), cycle);
+    while (!link_idle())
+      wait_cycles(1);
+    write_config(ADDRESS_RETRY, {18'h0, 6'd10, 2'b0, 6'd30});
+    while (!link_idle())
+      wait_cycles(1);
+
+    // first failures
+    stage = "retry table";
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      die = 5;
+      zone = 3'd2;
+      weight = 12'h010;
+      case (channel % 4)
+        0: expected[channel] = {"hard 8, hard 9, hard 10, ", soft_steps(10)};
+        1: expected[channel] = {"hard 20, ", soft_steps(10)};
+        2: begin
+          weight = 12'hfff;
+          expected[channel] = soft_steps(20);
+        end
+        default: begin
+          zone = 3'd6;
+          expected[channel] = {"hard 30, ", soft_steps(10)};
+        end
+      endcase
+      tags[channel] = new_tag();
+      command_log[int'(tags[channel])] = {};
+      planned[channel][die]++;
+      link_push(report_packet(KIND_FAILURE, tags[channel], 4'(channel), 4'(die), {zone, 11'(random_below(2048))},
+                              12'(random_below(1 << 12)), weight, 6'(random_below(64))), cycle);
+    end
+    wait_settled("retry table", DRAIN_LIMIT);
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      seen = command_steps(command_log[int'(tags[channel])]);
+      if (seen != expected[channel])
+        fail($sformatf("retry table: ch%0d tag %h took commands %s, expected %s", channel, tags[channel], seen,
+                       expected[channel]));
+    end
+    if (!failed)
+      $display("retry table: %0d contexts reached LAST_STEP 10 with no wrap", CHANNELS);
+  endtask
+
+  // SATURATED EGRESS
+  // Every channel keeps soft sequences going while egr_ready stays high, so the south port is the
+  // bottleneck. Every map must leave after the maps of its channel that finished before it, and behind
+  // at most the model's limit of other maps started from its finish on.
+  task automatic run_egress_order();
+    real per_map;
+    all_channels(100, 100);
+    egr_ready_mode = 1;
+    hard_permille = 0;
+    soft_channels = '1;
+    soft_target = 4;
+    egress_watch = 1'b1;
+    traffic_on = 1'b1;
+    stage = "saturated egress";
+    while (egress_checked + model.live_total() < egress_maps)
+      wait_cycles(16);
+    traffic_on = 1'b0;
+    wait_settled("egress order", DRAIN_LIMIT);
+    egress_watch = 1'b0;
+
+    $display("egress maps checked %0d", egress_checked);
+    $display("egress max maps ahead %0d", egress_most_ahead);
+    $display("egress max wait cycles %0d", egress_longest_wait);
+    $display("egress most maps ahead for %s", egress_worst);
+
+    // port use once every channel has its sequences going
+    if (map_starts.size() > 64) begin
+      per_map = real'(map_starts[map_starts.size() - 1] - map_starts[32]) / real'(map_starts.size() - 33);
+      $display("egress cycles per map %0.1f after the first 32", per_map);
+    end
+  endtask
+
+  // EGRESS BACK-PRESSURE
+  // Every channel keeps two soft sequences going while egr_ready follows one pattern after another, so maps
+  // finish into buffers that drain and refill while older maps of the channel still wait. Traffic stops once
+  // the last pattern has its maps, and the maps left drain under that pattern.
+  task automatic egress_phase(string name, int maps);
+    egress_pattern = name;
+    stage = name;
+    pattern_start = cycle;
+    pattern_checked = 0;
+    pattern_most_ahead = 0;
+    pattern_longest_wait = 0;
+    egr_stretch_end = cycle;
+    while (pattern_checked < maps) begin
+      if (cycle - pattern_start > 4000 * maps)
+        fail($sformatf("%s: %0d maps of %0d in %0d cycles", name, pattern_checked, maps, cycle - pattern_start));
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic egress_phase_report();
+    $display("egress %s: %0d maps checked in %0d cycles, max maps ahead %0d, max wait cycles %0d", egress_pattern,
+             pattern_checked, cycle - pattern_start, pattern_most_ahead, pattern_longest_wait);
+  endtask
+
+  task automatic egress_stretches(int low_shortest, int low_longest, int high_shortest, int high_longest);
+    egr_ready_mode = 3;
+    egr_low_shortest = low_shortest;
+    egr_low_longest = low_longest;
+    egr_high_shortest = high_shortest;
+    egr_high_longest = high_longest;
+  endtask
+
+  task automatic run_egress_backpressure();
+    int duty [3] = '{25, 50, 75};
+    all_channels(100, 100);
+    hard_permille = 0;
+    soft_channels = '1;
+    soft_target = 2;
+    egress_watch = 1'b1;
+    traffic_on = 1'b1;
+
+    // random egr_ready
+    egr_ready_mode = 0;
+    foreach (duty[index]) begin
+      egr_ready_percent = duty[index];
+      egress_phase($sformatf("egr_ready random %0d%%", duty[index]), backpressure_maps);
+      egress_phase_report();
+    end
+
+    // long low stretches
+    egress_stretches(200, 2000, 100, 600);
+    egress_phase("egr_ready low for 200 to 2000 cycles", backpressure_maps);
+    egress_phase_report();
+
+    // single-cycle gaps, then the maps left
+    egress_stretches(1, 1, 1, 12);
+    egress_phase("egr_ready high with one-cycle gaps", backpressure_maps);
+    traffic_on = 1'b0;
+    wait_settled("egress back-pressure", DRAIN_LIMIT);
+    egress_phase_report();
+    egress_watch = 1'b0;
+
+    $display("egress maps checked %0d", egress_checked);
+    $display("egress max maps ahead %0d", egress_most_ahead);
+    $display("egress max wait cycles %0d", egress_longest_wait);
+    $display("egress most maps ahead for %s", egress_worst);
+  endtask
+
   // AGED SOFT CONTEXT
   // On every channel two sequences hold both map buffers while a soft context of another die ages to class 3
   // behind a stream of hard retries of its own die, and a young soft context of a third die follows. The aged
   // context must take the first buffer that frees, and its die takes no hard pick until then. Its command is
   // left waiting, and a reset ends the phase. The first phase gives each channel its own aged die, and the
   // second takes die 4 on every channel, with the aged context behind zero to three older hard ones so that
-  // it stands in each slot.
+  // it stands in each slot. The third phase is the hold that forms in the cycle of a hard pick of its die
+  // (run_aged_hold).
   task automatic run_aging();
     int aged_die [CHANNELS];
     int older_hard [CHANNELS];
@@ -1743,6 +2650,7 @@ module twill_rdu_tb;
       older_hard[channel] = (channel / 2) % 4;
     end
     aged_phase(aged_die, older_hard);
+    run_aged_hold();
   endtask
 
   task automatic aged_phase(int aged_die [CHANNELS], int older_hard [CHANNELS]);
@@ -1846,6 +2754,238 @@ module twill_rdu_tb;
     return 0;
   endfunction
 
+  // HOLD FORMED IN THE CYCLE OF A HARD PICK
+  // Die 3 has an aged soft context and a hard one while both map buffers are taken, and die 10 has a soft
+  // context of about the same age. Where the hard pick of die 3 falls in the cycle its hold forms, the hold
+  // stays where the model puts it, and the first free buffer goes to that die.
+  // That cycle cannot be seen at the ports, so a binary search over trials finds on every channel the last
+  // release of die_ready that still lets the hard pick out. Each trial starts from a reset, which restarts
+  // the aging counter, and the two channels of a partition use separate windows so that their picks never meet.
+  // The search holds only while the trials are alike. The answers to the hard retries of die 3 are held until
+  // the window ends, because on the shared link they would delay the reports of the channels whose windows
+  // come later, by as many cycles as other channels' offsets let answers out first. Every trial checks that
+  // its reports were taken in the same cycles as in the first.
+  localparam int HOLD_AGED = 3;
+  localparam int HOLD_LATER = 10;
+  localparam int HOLD_WINDOW = 32;        // cycles searched for the hold
+  localparam int HOLD_LEAD = 28;          // from the report of the aged context to the first cycle searched
+  longint hold_taken [CHANNELS][2];       // reports taken, from the trial's start
+  int hold_expected [CHANNELS];
+
+  function automatic longint hold_report_cycle(int channel);
+    return 200 + 3 * (channel / 2) + (HOLD_WINDOW + 40) * (channel % 2);
+  endfunction
+
+  task automatic failure_due(int channel, int die, bit is_soft, longint due, output logic [15:0] tag);
+    tag = new_tag();
+    planned[channel][die]++;
+    link_push(report_packet(KIND_FAILURE, tag, 4'(channel), 4'(die), 14'(random_below(1 << 14)),
+                            12'(random_below(1 << 12)), is_soft ? 12'hfff : 12'h010, 6'(random_below(64))), due);
+  endtask
+
+  // Senses still queued in the sequencer are dropped with the reset, so that every trial starts alike. The
+  // reads lost at a reset are answered after it, so a reset that left any is followed by another once they
+  // have drained.
+  task automatic hold_reset();
+    do begin
+      rst_n = 1'b0;
+      wait_cycles(8);
+      rst_n = 1'b1;
+      wait_ready(2000);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        sense_queue[channel].delete();
+        sense_start[channel].delete();
+        sense_beat[channel] = 0;
+        sense_last_presented[channel] = 1'b0;
+        refuse_soft[channel] = 1'b0;
+      end
+      if (settled())
+        break;
+      wait_settled("aged hold: reports left from before the reset", DRAIN_LIMIT);
+    end while (1);
+  endtask
+
+  task automatic hold_trial(int offset [CHANNELS], bit judge_order, output bit through [CHANNELS]);
+    logic [15:0] tag;
+    logic [15:0] holder_tags [CHANNELS][2];
+    logic [15:0] aged_tags [CHANNELS];
+    logic [15:0] later_tags [CHANNELS];
+    logic [15:0] hard_tags [CHANNELS];
+    logic [15:0] first_soft [CHANNELS];
+    bit aged [DIES];
+    int expected_die;
+    int seen_die;
+    bit seen [CHANNELS];
+    longint origin;
+    longint release_at [CHANNELS];
+    longint last_release;
+    longint start;
+    int done;
+    rdu_context entry;
+
+    hold_reset();
+    origin = cycle;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      gate_die[channel][HOLD_AGED] = 1'b1;
+      hold_die[channel][HOLD_AGED] = 1'b1;
+      seen[channel] = 1'b0;
+    end
+    write_config(ADDRESS_SOFT, {9'h0, 3'd2, 1'b0, 3'd3, 12'hfff, 4'd15});
+    write_config(ADDRESS_AGING, 32'd0);
+
+    // two sequences hold both buffers of every channel
+    for (int buffer = 0; buffer < 2; buffer++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        failure_due(channel, 12 + 2 * buffer, 1'b1, origin + 4, holder_tags[channel][buffer]);
+        watch_tag(holder_tags[channel][buffer]);
+      end
+
+    // aged soft contexts of both dies and a hard one of die 3
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      failure_due(channel, HOLD_AGED, 1'b1, origin + hold_report_cycle(channel), aged_tags[channel]);
+      failure_due(channel, HOLD_LATER, 1'b1, origin + hold_report_cycle(channel) + 1, later_tags[channel]);
+      failure_due(channel, HOLD_AGED, 1'b0, origin + hold_report_cycle(channel) + 2, hard_tags[channel]);
+      watch_tag(aged_tags[channel]);
+      watch_tag(later_tags[channel]);
+      release_at[channel] = origin + hold_report_cycle(channel) + HOLD_LEAD + offset[channel];
+    end
+    last_release = origin + hold_report_cycle(CHANNELS - 1) + HOLD_LEAD + HOLD_WINDOW;
+
+    // holders take every soft command before the aged contexts are reported
+    while (cycle < origin + hold_report_cycle(0)) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        entry = model.find(4'(channel), 4'd14, holder_tags[channel][1]);
+        if (!seen[channel] && entry != null && entry.state == STATE_SENSING && entry.next_index == entry.senses)
+          seen[channel] = 1'b1;
+      end
+      wait_cycles(1);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!seen[channel])
+        fail($sformatf("aged hold: ch%0d sequences that hold the buffers not sent in time", channel));
+      if (judge_order)
+        refuse_soft[channel] = 1'b1;
+    end
+
+    while (cycle <= last_release + 16) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (cycle == release_at[channel])
+          gate_die[channel][HOLD_AGED] = 1'b0;
+      wait_cycles(1);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      through[channel] = last_hard_command[channel][HOLD_AGED] > origin;
+      for (int index = 0; index < 2; index++) begin
+        longint taken;
+        taken = watch_accept[int'(index == 0 ? aged_tags[channel] : later_tags[channel])];
+        taken = (taken < 0) ? -1 : taken - origin;
+        if (hold_taken[channel][index] == 0)
+          hold_taken[channel][index] = taken;
+        else if (taken != hold_taken[channel][index])
+          fail($sformatf("aged hold: trials not alike, ch%0d report of die %0d taken at +%0d, in the first trial at +%0d",
+                         channel, index == 0 ? HOLD_AGED : HOLD_LATER, taken, hold_taken[channel][index]));
+      end
+    end
+
+    // the first buffer to free goes to die 3
+    if (judge_order) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        seen[channel] = 1'b0;
+      start = cycle;
+      done = 0;
+      while (done < CHANNELS) begin
+        if (cycle - start > 12000)
+          fail($sformatf("aged hold: no soft command on ch%0d after a buffer freed", first_waiting(seen)));
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (seen[channel] || !presenting_command[channel] || presented[channel][63:62] != COMMAND_SOFT)
+            continue;
+          first_soft[channel] = presented[channel][61:46];
+          entry = model.find(4'(channel), 4'(HOLD_AGED), hard_tags[channel]);
+          if (entry == null)
+            fail($sformatf("aged hold: ch%0d hard context of die %0d not found", channel, HOLD_AGED));
+          for (int die = 0; die < DIES; die++)
+            aged[die] = (die == HOLD_AGED || die == HOLD_LATER);
+          expected_die = model.hold_die(through[channel] ? entry.previous_pick : model.last_pick[channel], aged);
+          seen_die = int'(presented[channel][45:42]);
+          hold_expected[channel] = expected_die;
+          if (seen_die != expected_die)
+            fail($sformatf("aged hold: ch%0d die %0d tag %h took the buffer held for die %0d (last pick before the hold die %0d, hard pick of die %0d %s)",
+                           channel, seen_die, first_soft[channel], expected_die,
+                           through[channel] ? entry.previous_pick : model.last_pick[channel], HOLD_AGED,
+                           through[channel] ? "as the hold formed" : "held back"));
+          seen[channel] = 1'b1;
+          done++;
+        end
+        wait_cycles(1);
+      end
+    end
+
+    // the hard retries are answered before the next reset, so that none is lost
+    for (int channel = 0; channel < CHANNELS; channel++)
+      release_holds(channel, HOLD_AGED);
+    start = cycle;
+    while (count_state(STATE_WAITING) > 0 || !link_idle()) begin
+      if (cycle - start > 2000)
+        fail("aged hold: hard retries of die 3 not answered");
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic run_aged_hold();
+    int low [CHANNELS];
+    int high [CHANNELS];
+    int offset [CHANNELS];
+    bit through [CHANNELS];
+    bit searching;
+    stage = "aged hold";
+    all_channels(100, 100);
+    egr_ready_mode = 1;
+    pass_percent = 100;
+    decoder_delay = 10;
+    soft_fail_percent = 0;
+
+    // last offset with the hard pick out, and first without
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      hold_taken[channel][0] = 0;
+      hold_taken[channel][1] = 0;
+      low[channel] = -1;
+      high[channel] = HOLD_WINDOW;
+    end
+    do begin
+      searching = 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        offset[channel] = (low[channel] + high[channel]) / 2;
+        if (high[channel] - low[channel] > 1)
+          searching = 1'b1;
+      end
+      if (!searching)
+        break;
+      hold_trial(offset, 1'b0, through);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (high[channel] - low[channel] > 1) begin
+          if (through[channel])
+            low[channel] = offset[channel];
+          else
+            high[channel] = offset[channel];
+        end
+    end while (1);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (low[channel] < 0 || high[channel] >= HOLD_WINDOW)
+        fail($sformatf("aged hold: ch%0d hold not found within %0d cycles (offsets %0d to %0d)", channel,
+                       HOLD_WINDOW, low[channel], high[channel]));
+
+    for (int channel = 0; channel < CHANNELS; channel++)
+      offset[channel] = low[channel];
+    hold_trial(offset, 1'b1, through);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      $display("aged hold: ch%0d reports taken at +%0d and +%0d, hard pick of die %0d at offset %0d %s, die %0d first",
+               channel, hold_taken[channel][0], hold_taken[channel][1], HOLD_AGED, low[channel],
+               through[channel] ? "as the hold formed" : "held back", hold_expected[channel]);
+    hold_reset();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      gate_die[channel][HOLD_AGED] = 1'b0;
+  endtask
+
   // MAIN
   // The design's own assertions stay off until the reset has reached every unit, since a random start state
   // can look like traffic for the first few cycles.
@@ -1856,6 +2996,9 @@ module twill_rdu_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("contexts=%d", contexts));
     void'($value$plusargs("cycles=%d", cycle_limit));
+    void'($value$plusargs("egress_maps=%d", egress_maps));
+    void'($value$plusargs("backpressure_maps=%d", backpressure_maps));
+    egress_trace = $test$plusargs("egress_trace");
     random_state = 32'h9e37_79b9 ^ (seed * 32'h85eb_ca6b);
     if (random_state == 0)
       random_state = 1;
@@ -1907,6 +3050,9 @@ module twill_rdu_tb;
       "interleave": run_interleave();
       "reject": run_reject();
       "aging": run_aging();
+      "retry_table": run_retry_table();
+      "egress_order": run_egress_order();
+      "egress_backpressure": run_egress_backpressure();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     drain();

@@ -8,7 +8,7 @@ const
   BUFFERS: 2;               -- map buffers of the channel
   SENSES: 3;
   LAST_STEP: 1;
-  MAX_HARD: 1;
+  MAX_HARD: 2;
   LINK_DEPTH: 2;            -- reports accepted and not yet seen by the partition
   CMD_DEPTH: 4;             -- command queue entries
   ORDER_DEPTH: 6;           -- BUFFERS * SENSES
@@ -194,10 +194,11 @@ begin
   seq_count := seq_count - 1;
 end;
 
-function next_step(s: step_t): step_t;
+-- The step holds at LAST_STEP once the retry table is done.
+function retry_step(s: step_t): step_t;
 begin
-  if s = LAST_STEP then
-    return 0;
+  if s >= LAST_STEP then
+    return LAST_STEP;
   else
     return s + 1;
   end;
@@ -366,9 +367,10 @@ ruleset d: die_t; t: tag_t; pass: boolean; heavy: boolean do
     else
       reads[d][t].state := D_OPEN;
       if reads[d][t].known then
-        reads[d][t].step := next_step(reads[d][t].step);
         reads[d][t].hard := reads[d][t].hard + 1;
-        reads[d][t].soft := heavy | reads[d][t].hard = MAX_HARD;
+        reads[d][t].soft := heavy | reads[d][t].hard = MAX_HARD
+                            | reads[d][t].step >= LAST_STEP;
+        reads[d][t].step := retry_step(reads[d][t].step);
       else
         -- context lost at reset, so this is a first failure again
         undefine reads[d][t].step;
@@ -420,9 +422,10 @@ begin
       history_valid[r.die] := true;
     else
       ctx[r.die][k].state := C_READY;
-      ctx[r.die][k].step := next_step(r.step);
+      ctx[r.die][k].step := retry_step(r.step);
       ctx[r.die][k].hard := ctx[r.die][k].hard + 1;
-      ctx[r.die][k].soft := r.heavy | ctx[r.die][k].hard = MAX_HARD;
+      ctx[r.die][k].soft := r.heavy | ctx[r.die][k].hard = MAX_HARD
+                            | r.step >= LAST_STEP;
     end;
   else
     reject(r, 1);

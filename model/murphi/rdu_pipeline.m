@@ -8,7 +8,7 @@ const
   BUFFERS: 2;
   SENSES: 3;
   LAST_STEP: 1;
-  MAX_HARD: 1;
+  MAX_HARD: 2;
   CMD_DEPTH: 4;
   ORDER_DEPTH: 6;           -- BUFFERS * SENSES
   SEQ_DEPTH: 6;
@@ -42,6 +42,7 @@ type
     slot: slot_t;
     step: step_t;
     heavy: boolean;
+    table_done: boolean;    -- last retry step at or after LAST_STEP
   end;
 
   status_t: enum { S_FREE, S_BUSY, S_READY, S_WAIT, S_SOFT };
@@ -162,9 +163,10 @@ var
 
 -- HELPERS
 
-function next_step(s: step_t): step_t;
+-- The step holds at LAST_STEP once the retry table is done.
+function retry_step(s: step_t): step_t;
 begin
-  if s = LAST_STEP then return 0; else return s + 1; end;
+  if s >= LAST_STEP then return LAST_STEP; else return s + 1; end;
 end;
 
 procedure clear_partition();
@@ -410,9 +412,10 @@ ruleset kind: 1..5; pd: die_t; pt: tag_t do
         ghost_valid[pd] := true;
       elsif reads[pd][pt].known then
         reads[pd][pt].state := D_OPEN;
-        reads[pd][pt].step := next_step(pkt.step);
+        reads[pd][pt].step := retry_step(pkt.step);
         reads[pd][pt].hard := reads[pd][pt].hard + 1;
-        reads[pd][pt].soft := pkt.heavy | reads[pd][pt].hard = MAX_HARD;
+        reads[pd][pt].soft := pkt.heavy | reads[pd][pt].hard = MAX_HARD
+                              | pkt.step >= LAST_STEP;
         reads[pd][pt].index := 0;
       else
         -- context lost at reset: the partition takes it as a first failure
@@ -656,7 +659,7 @@ ruleset pick: 0..2; sd: die_t;
         w.soft := op_reg.heavy;
       else
         w.hard := store[op_reg.die][op_reg.slot].hard + 1;
-        w.soft := op_reg.heavy | w.hard = MAX_HARD;
+        w.soft := op_reg.heavy | w.hard = MAX_HARD | op_reg.table_done;
       end;
       store[op_reg.die][op_reg.slot] := w;
       assert status[op_reg.die][op_reg.slot] = S_BUSY "context write to a slot not allocated";
@@ -717,7 +720,8 @@ ruleset pick: 0..2; sd: die_t;
           op_reg.die := in_reg.die;
           op_reg.slot := k;
           op_reg.heavy := in_reg.heavy;
-          op_reg.step := next_step(in_reg.step);
+          op_reg.step := retry_step(in_reg.step);
+          op_reg.table_done := in_reg.step >= LAST_STEP;
         end;
       else
         error "report not expected by its context";
