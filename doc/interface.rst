@@ -131,7 +131,8 @@ ports are:
    * - ``bc_data``
      - in
      - 128
-     - the packet, in the format of ``rpt_data``
+     - the packet, in the format of ``rpt_data``; in a report, bit 57 is
+       set when the channel's bit of ``CHANNEL_ENABLE`` is clear
    * - ``rej_valid``, ``rej_data``
      - out
      - 1, 28
@@ -217,7 +218,8 @@ Returned reports
      - field
    * - 27:26
      - reason: ``00`` no free context for the die, ``01`` report not expected
-       by its context, ``10`` channel disabled, ``11`` reserved packet kind
+       by its context, ``10`` channel disabled and no open context matches
+       the report, ``11`` reserved packet kind
    * - 25:24
      - packet kind
    * - 23:8
@@ -406,7 +408,8 @@ already ready. A new ``AGING`` period applies from the write on.
      - ``CHANNEL_ENABLE``
      - 15:0
      - 0xFFFF
-     - a report for a disabled channel is returned with reason ``10``
+     - a report of a disabled channel that matches no open context of its
+       die is returned with reason ``10``
 
 Writes that meet open contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +421,8 @@ the last beat of its last sense, so a map in a buffer or on its way to
 ``egr_*`` has no context left. A write takes effect for every packet that
 follows it on ``rpt_data`` and for none ahead of it, in every case below: the
 partition reads its registers in the same cycle as it handles a report, and
-the spine reads ``CHANNEL_ENABLE`` in the same cycle as it decodes a report.
+the spine reads ``CHANNEL_ENABLE`` in the same cycle as it decodes a report
+and passes its bit to the partition with the report.
 A context keeps what it took when its report was handled (step, hard or soft,
 ``SENSES``, ``DELTA`` and its retry count), so a write changes a context only
 at its next report.
@@ -459,20 +463,17 @@ at its next report.
      - no change; its class starts at 0 when it is ready again
    * - ``CHANNEL_ENABLE``
      - no change: its command, its senses and its map go out as usual
-     - cleared: its report, pass or failure, is returned with reason ``10``
-       and has no effect, so the context keeps its slot and keeps waiting
-       (see below). Set again: its next report is handled
+     - no change: its report is handled as usual, whatever the bit holds
 
-Clearing a channel's bit stops every report of that channel, not only those
-that would open a context. A context of the channel that waits for its
-report, or a hard retry that is ready or is picked after the write, then
-keeps its slot until the channel is enabled again and its report is sent
-again, or until a reset; the reject names its tag, so upstream knows which
-reports to send again. Soft sequences run to their end and close their
-contexts, and maps leave on ``egr_*``. A channel's bit should therefore be
-cleared only once upstream counts no open context of that channel. (As
-built, a context of a disabled channel cannot be freed while the bit stays
-clear: this is listed as a fault of the design.)
+A report of a disabled channel that matches an open context of its die, by
+tag, is handled as if the channel were enabled: a pass frees a waiting
+context, a failure makes it ready again, and a report that the context does
+not expect is returned with reason ``01``. Every other report of a disabled
+channel, one that would open a context or a pass that matches none, is
+returned with reason ``10`` and has no other effect: it opens no context and
+writes no shift-history entry. So no write of ``CHANNEL_ENABLE`` keeps a
+context from closing. Ready contexts of a disabled channel are picked, soft
+sequences run to their end, and maps leave on ``egr_*`` as usual.
 
 Contexts
 --------
@@ -559,9 +560,13 @@ to 2^(AGING_SHIFT+4) cycles after it turns ready.
 
 Where a soft head of class 3 finds no free map buffer, its channel's next free
 buffer is held for that die, and until that soft head is picked the die takes
-no hard pick and no other die of the channel takes a soft pick. A channel has
-one such hold at a time, and dies waiting for it take it in round-robin
-order.
+no hard pick. While the held die could take the buffer, that is while its
+registered ``die_ready`` is high or the block reserves it, no other die of
+the channel takes a soft pick. While the held die is busy with other work,
+its registered ``die_ready`` low and no reservation of the block on it, the
+other dies' soft heads of the channel may take free buffers as usual, and
+the hold stays for the next free buffer. A channel has one such hold at a
+time, and dies waiting for it take it in round-robin order.
 
 The aged-soft hold of a channel is decided in the cycle in which a soft head
 of class 3 first finds no free buffer, from the last pick before that cycle:

@@ -10,7 +10,7 @@ module part_ingress #(
   // broadcast and reject ports
   input  logic                     bc_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0]             bc_data,         // reserved fields are not read
+  input  logic [127:0]             bc_data,         // of the reserved fields only bit 57 is read
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                     rej_valid,
   output logic [27:0]              rej_data,
@@ -59,6 +59,7 @@ module part_ingress #(
 
   localparam logic [1:0] REASON_NO_CONTEXT = 2'b00;
   localparam logic [1:0] REASON_UNEXPECTED = 2'b01;
+  localparam logic [1:0] REASON_DISABLED   = 2'b10;
 
   // BROADCAST REGISTER
   logic        packet_valid;
@@ -71,6 +72,7 @@ module part_ingress #(
   logic [11:0] page;
   logic [11:0] weight;
   logic [5:0]  report_step;
+  logic        channel_disabled;               // the spine's flag: CHANNEL_ENABLE is clear for the channel
   logic [7:0]  address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [22:0] write_data;                     // bit 19 is reserved
@@ -99,6 +101,7 @@ module part_ingress #(
     page        <= bc_data[87:76];
     weight      <= bc_data[75:64];
     report_step <= bc_data[63:58];
+    channel_disabled <= bc_data[57];
     write_data  <= bc_data[22:0];
   end
 
@@ -190,6 +193,8 @@ module part_ingress #(
   logic release_context;
   logic reject_no_context;
   logic reject_unexpected;
+  logic reject_disabled;
+  logic opens;
   logic heavy;
   logic table_done;
   logic [3:0] count_next;
@@ -199,11 +204,15 @@ module part_ingress #(
 
   assign is_failure        = accepted && (kind == KIND_FAILURE);
   assign is_pass           = accepted && (kind == KIND_PASS);
-  assign allocate          = is_failure && !matched && (|free);
+  // A report of a disabled channel that matches an open context of its die is handled as usual. Any other
+  // report of a disabled channel is returned with reason 10 and leaves no other effect.
+  assign opens             = !matched && !channel_disabled;
+  assign allocate          = is_failure && opens && (|free);
   assign retry             = is_failure && matched_waiting;
   assign release_context   = is_pass && matched_waiting;
-  assign reject_no_context = is_failure && !matched && !(|free);
+  assign reject_no_context = is_failure && opens && !(|free);
   assign reject_unexpected = (is_failure || is_pass) && matched && !matched_waiting;
+  assign reject_disabled   = (is_failure || is_pass) && !matched && channel_disabled;
 
   assign heavy      = (weight >= soft_weight);
   assign table_done = (report_step >= last_step);
@@ -258,7 +267,7 @@ module part_ingress #(
   // SHIFT HISTORY ACCESS
   // Every failure reads its entry, and the first step is taken from it only for a new context.
   assign history_read  = is_failure;
-  assign history_write = is_pass && (!matched || matched_waiting);
+  assign history_write = is_pass && (opens || matched_waiting);
   assign history_die   = die;
   assign history_zone  = block[13:11];
   assign history_step  = report_step;
@@ -268,11 +277,12 @@ module part_ingress #(
     if (!rst_n)
       rej_valid <= 1'b0;
     else
-      rej_valid <= reject_no_context || reject_unexpected;
+      rej_valid <= reject_no_context || reject_unexpected || reject_disabled;
   end
 
   always_ff @(posedge clk)
-    rej_data <= {reject_no_context ? REASON_NO_CONTEXT : REASON_UNEXPECTED, kind, tag, channel, channel_die};
+    rej_data <= {reject_disabled ? REASON_DISABLED : reject_no_context ? REASON_NO_CONTEXT : REASON_UNEXPECTED,
+                 kind, tag, channel, channel_die};
 
   // CONTEXT WORD STAGE
   logic       word_valid;

@@ -6,6 +6,7 @@ module rdu_config (
   input  logic [127:102] packet_header,
   input  logic [15:0]    packet_value,
   output logic [7:0]     part_valid,
+  output logic           part_disabled,
   output logic           reject_valid,
   output logic [27:0]    reject_data
 );
@@ -14,7 +15,6 @@ module rdu_config (
   localparam logic [1:0] KIND_PASS = 2'b01;
   localparam logic [1:0] KIND_CONFIG = 2'b10;
   localparam logic [1:0] KIND_RESERVED = 2'b11;
-  localparam logic [1:0] REASON_DISABLED = 2'b10;
   localparam logic [1:0] REASON_RESERVED = 2'b11;
   localparam logic [7:0] ADDRESS_CHANNEL_ENABLE = 8'h80;
 
@@ -41,15 +41,18 @@ module rdu_config (
   assign is_report = kind == KIND_FAILURE || kind == KIND_PASS;
   assign is_config = kind == KIND_CONFIG;
   assign channel_on = channel_enable[channel];
-  assign disabled = packet_valid && is_report && !channel_on;
+  assign disabled = is_report && !channel_on;
   assign reserved = packet_valid && kind == KIND_RESERVED;
 
   // PARTITION DECODE
+  // A report goes to the partition of its channel whatever CHANNEL_ENABLE holds. For a disabled channel it
+  // carries the flag in bit 57 of the broadcast, and the partition returns it with reason 10 unless it
+  // matches an open context.
   always_comb begin
     part_valid_next = '0;
     if (packet_valid && is_config && !address[7])
       part_valid_next = '1;
-    else if (packet_valid && is_report && channel_on)
+    else if (packet_valid && is_report)
       part_valid_next[channel[3:1]] = 1'b1;
   end
 
@@ -61,14 +64,18 @@ module rdu_config (
       channel_enable <= 16'hFFFF;
     end else begin
       part_valid <= part_valid_next;
-      reject_valid <= disabled || reserved;
+      reject_valid <= reserved;
       if (packet_valid && is_config && address == ADDRESS_CHANNEL_ENABLE)
         channel_enable <= packet_value;
     end
   end
 
+  // The spine returns only packets of the reserved kind.
+  assign reject_data[27:26] = REASON_RESERVED;
+
   always_ff @(posedge clk) begin
-    reject_data <= {reserved ? REASON_RESERVED : REASON_DISABLED, kind, tag, channel, die};
+    part_disabled      <= disabled;
+    reject_data[25:0] <= {kind, tag, channel, die};
   end
 
 endmodule

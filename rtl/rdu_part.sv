@@ -15,7 +15,7 @@ module rdu_part #(
   // spine side
   input  logic         bc_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] bc_data,            // reserved fields are not read
+  input  logic [127:0] bc_data,            // of the reserved fields only bit 57 is read
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         rej_valid,
   output logic [27:0]  rej_data,

@@ -107,6 +107,7 @@ module scheduler #(
   logic [31:0]            hard_first;
   logic [1:0][15:0]       hold;               // die given the next free buffer, one-hot
   logic [1:0]             hold_valid;
+  logic [1:0]             hold_masks;         // the hold keeps the other dies' soft heads off
 
   for (genvar d = 0; d < 32; d++) begin : g_die
     localparam int CHANNEL = d / 16;
@@ -141,7 +142,7 @@ module scheduler #(
     // ELIGIBILITY
     assign base        = !reserved[d] && die_ready_q[d] && channel_ok[CHANNEL];
     assign hard_ok     = base && hard_valid[d] && !hold[CHANNEL][d % 16];
-    assign soft_ok     = base && soft_valid[d] && buffer_ok[CHANNEL] && !(hold_valid[CHANNEL] && !hold[CHANNEL][d % 16]);
+    assign soft_ok     = base && soft_valid[d] && buffer_ok[CHANNEL] && !(hold_masks[CHANNEL] && !hold[CHANNEL][d % 16]);
     assign choose_hard[d] = hard_ok && (!soft_ok || hard_first[d]);
     assign choose_soft[d] = soft_ok && !choose_hard[d];
 
@@ -266,7 +267,10 @@ module scheduler #(
 
   // AGED SOFT HOLD
   // A class 3 soft head that finds no free buffer keeps the next free one of its channel. Until that
-  // head is picked its die takes no hard pick and the other dies of the channel take no soft pick.
+  // head is picked its die takes no hard pick, and the other dies of the channel take no soft pick while
+  // the held die can take the buffer: its registered die_ready is high, or the block holds the die with a
+  // command of its own. While the die is busy with other work (die_ready low and no reservation), the other
+  // dies' soft heads may take free buffers, and the hold stays for the next one.
   for (genvar c = 0; c < 2; c++) begin : g_hold
     logic [15:0] aged;
     logic [15:0] aged_after;
@@ -282,6 +286,7 @@ module scheduler #(
     assign aged_first = (|aged_after) ? aged_after : aged;
     assign hold_next  = aged_first & (~aged_first + 16'd1);
     assign hold_clear = pick_q && pick_soft && pick_channel == 1'(c) && (|(hold[c] & grant_q[16*c +: 16]));
+    assign hold_masks[c] = hold_valid[c] && (|(hold[c] & (die_ready_q[16*c +: 16] | reserved[16*c +: 16])));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -165,6 +165,10 @@ module twill_rdu (
   logic [127:102]      packet_header;
   logic [15:0]         packet_value;
   logic [127:0]        edge1_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0]        edge1_packet;         // bit 57 is replaced by the disabled-channel flag
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                edge1_disabled;
   logic [7:0]          edge1_valid;
   logic                spine_reject_valid;
   logic [27:0]         spine_reject_data;
@@ -245,7 +249,7 @@ module twill_rdu (
     .packet_valid  (packet_valid),
     .packet_header (packet_header),
     .packet_value  (packet_value),
-    .bc_data       (edge1_data)
+    .bc_data       (edge1_packet)
   );
 
   rdu_config u_config (
@@ -255,9 +259,12 @@ module twill_rdu (
     .packet_header (packet_header),
     .packet_value  (packet_value),
     .part_valid    (edge1_valid),
+    .part_disabled (edge1_disabled),
     .reject_valid  (spine_reject_valid),
     .reject_data   (spine_reject_data)
   );
+
+  assign edge1_data = {edge1_packet[127:58], edge1_disabled, edge1_packet[56:0]};
 
   rdu_reject u_reject (
     .clk              (clk),
