@@ -67,7 +67,8 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/2_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/
 	$(update_stamp)
 $(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb flow/common.tcl flow/views.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
-$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/clock.tcl flow/scan.tcl flow/%/cts.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) $$(FINAL_BLOCK_CLOCK_$$*) FORCE
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/clock.tcl flow/scan.tcl flow/%/cts.tcl \
+    flow/place_spares.tcl flow/spares.tcl flow/%/spares.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) $$(FINAL_BLOCK_CLOCK_$$*) FORCE
 	$(update_stamp)
 $(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/checks.tcl flow/route_global.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) FORCE
 	$(update_stamp)
@@ -96,7 +97,7 @@ $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
 views-rdu_part: $(BUILD)/rdu_part/3_place.lef
 .PHONY: $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-rdu_part
 
-# Clock tree to GDS and the final views. These are not part of all or CI yet.
+# Clock tree to GDS and the final views. CI stops at placement.
 LATE_STAGES := cts grt route final gds
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/5_grt.odb))
@@ -131,12 +132,11 @@ ci-flow: place-rdu_part check-floorplan-rdu_part
 
 CI_CORES ?= 14
 
-# CI places the partition only, so the top's early check reads its synthesized netlist. The function checks
-# run on the released design, release 1.3, whose sources are release 1.0's with the patches of 1.1, 1.2 and 1.3.
-ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v eco13-source eco13-rtl-diff
+# CI places the partition only, so the top's early check reads its synthesized netlist.
+ci: ci-flow equivalence early-rdu_part $(BUILD)/twill_rdu/synth.v
 	signoff run signoff/twill_rdu.toml --early $(BUILD)/twill_rdu/synth.v
-	signoff run signoff/rdu_part-eco13.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
-	signoff run signoff/twill_rdu-eco13.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
+	signoff run signoff/rdu_part.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_rdu_part
+	signoff run signoff/twill_rdu.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(BUILD)/signoff/ci_twill_rdu
 
 # GDS
 # The SRAM models of the kit have no layout, so their cells stay empty in the GDS.
@@ -156,55 +156,24 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	echo "$* gds $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/logs/gds.time
 
 # SIGN-OFF
-# make signoff signs off release 1.3: both levels of release 1.0 to GDS and views, the ECOs of releases 1.1
-# and 1.2 stacked on them, the check that release 1.3 keeps release 1.2's RTL, the sign-off command on
-# release 1.3's configurations of both levels (release 1.2's layouts with release 1.3's bench), then the
-# project's own checks on those layouts. make signoff-1.2, signoff-1.1 and signoff-1.0 do the same for the
-# earlier releases. Each step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat
+# make signoff builds both levels from synthesis to GDS and final views, runs the sign-off command on each
+# level, the partition first since the top reads its report, then the project's own checks on the final
+# layouts. Each step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat check-spares check-hold-mutant
 SIGNOFF_CORES ?= 8
-ECO_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco PART_BUILD=$(ECO_PART) \
-  PARTITION_LEF=$(ECO_PART)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco_timing FOUR_STATE_RTL="$(ECO_TOP_RTL)" \
-  FOUR_STATE_NETLISTS="$(BUILD)/twill_rdu/synth.v $(ECO_PART)/final.v"
-ECO12_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco12 PART_BUILD=$(ECO_PART_eco12) \
-  TOP_BUILD=$(ECO_TOP_eco12) PARTITION_LEF=$(ECO_PART_eco12)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco12_timing \
-  FOUR_STATE_RTL="$(ECO_TOP_RTL_eco12)" FOUR_STATE_NETLISTS="$(ECO_TOP_eco12)/final.v $(ECO_PART_eco12)/final.v"
-ECO13_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_eco13 PART_BUILD=$(ECO_PART_eco12) \
-  TOP_BUILD=$(ECO_TOP_eco12) PARTITION_LEF=$(ECO_PART_eco12)/views/rdu_part.lef TIMING_DIR=$(BUILD)/eco13_timing \
-  FOUR_STATE_RTL="$(ECO_TOP_RTL_eco13)" FOUR_STATE_NETLISTS="$(ECO_TOP_eco12)/final.v $(ECO_PART_eco12)/final.v"
+FINAL_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef \
+  TIMING_DIR=$(BUILD)/final_timing FOUR_STATE_NETLISTS="$(BUILD)/twill_rdu/final.v $(BUILD)/rdu_part/final.v"
+RELEASE := gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
 
-# $(call release_signoff,CONFIGURATIONS,CHECK_SETTINGS,TIMING_DIR)
-define release_signoff
-@status=0; \
-for config in $(1); do signoff run $$config -j $(SIGNOFF_CORES) || status=1; done; \
-rm -rf $(3); \
-$(MAKE) --no-print-directory timing-inputs $(2) > /dev/null || status=1; \
-for check in $(OWN_CHECKS); do \
-  $(MAKE) --no-print-directory $$check $(2) || status=1; \
-done; \
-exit $$status
-endef
-
-RELEASE_1_0 := gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
-
-signoff: $(RELEASE_1_0) part-eco part-eco12 top-eco12 eco12-lef-diff eco13-rtl-diff
-	$(call release_signoff,signoff/rdu_part-eco13.toml signoff/twill_rdu-eco13.toml,$(ECO13_CHECKS),$(BUILD)/eco13_timing)
-
-signoff-1.2: $(RELEASE_1_0) part-eco part-eco12 top-eco12 eco12-lef-diff
-	$(call release_signoff,signoff/rdu_part-eco12.toml signoff/twill_rdu-eco12.toml,$(ECO12_CHECKS),$(BUILD)/eco12_timing)
-
-signoff-1.1: $(RELEASE_1_0) eco
-	$(call release_signoff,signoff/rdu_part-eco.toml signoff/twill_rdu-eco.toml,$(ECO_CHECKS),$(BUILD)/eco_timing)
-
-signoff-1.0: $(RELEASE_1_0)
+signoff: $(RELEASE)
 	@status=0; \
-	signoff run signoff/rdu_part.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/twill_rdu.toml -j $(SIGNOFF_CORES) || status=1; \
+	for config in signoff/rdu_part.toml signoff/twill_rdu.toml; do signoff run $$config -j $(SIGNOFF_CORES) || status=1; done; \
+	rm -rf $(BUILD)/final_timing; \
+	$(MAKE) --no-print-directory timing-inputs $(FINAL_CHECKS) > /dev/null || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_STAGE=final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef || status=1; \
+	  $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
 
 # PICTURES
 images: doc/images/rdu_part_placed.png doc/images/twill_rdu_placed.png doc/images/rdu_part_routed.png \
@@ -221,12 +190,19 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) $(call level_env,$*) \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(BUILD)/$*/logs/image_routed.log 2>&1
 
+# Each level's GDS with its spare sets marked.
+IMAGE_SIZE_rdu_part := 800 506
+IMAGE_SIZE_twill_rdu := 600 737
+doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png: doc/images/%_spares.png: $(BUILD)/%/final.gds \
+    $(BUILD)/%/spares.csv scripts/spares_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spares_image.py -rd gds_file=$< -rd spares_csv=$(BUILD)/$*/spares.csv \
+	  -rd image_file=$@ -rd width=$(word 1,$(IMAGE_SIZE_$*)) -rd height=$(word 2,$(IMAGE_SIZE_$*))
+images: doc/images/rdu_part_spares.png doc/images/twill_rdu_spares.png
+
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 include tools/tools.mk
 -include model/model.mk tb/bench.mk
 include scripts/checks.mk
-include scripts/eco.mk
-include tools/eco.mk
 include scripts/handoff.mk

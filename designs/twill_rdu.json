@@ -57,7 +57,10 @@
       "+test=backpressure +seed=1",
       "+test=interleave +seed=1",
       "+test=reject +seed=1",
-      "+test=aging +seed=1"
+      "+test=aging +seed=1",
+      "+test=retry_table +seed=1",
+      "+test=egress_order +seed=1",
+      "+test=egress_backpressure +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

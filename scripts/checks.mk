@@ -165,9 +165,15 @@ timing_env = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(VT_LIST)" TIMING_MACROS="$(
 CLOCK_CORNER ?= slow
 CLOCK_FOLDER := $(CHECK_BUILD)/clock$(if $(filter-out slow,$(CLOCK_CORNER)),_$(CLOCK_CORNER))
 
+# The spare flops that the clock check expects, from each level's spare list.
+PARTITION_COUNT := 8
+spare_flops = $$(awk -F, '$$2 == "sdf"' $(1) | wc -l)
+
 # $(call clock_check,TOP_NETLIST,FOLDER,OTHER_INPUTS)
 clock_check = mkdir -p $(2) && { \
-  $(call timing_env,$(1),$(2),$(3)) TIMING_CORNER=$(CLOCK_CORNER) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+  [ -f $(TOP_BUILD)/spares.csv ] && [ -f $(PART_BUILD)/spares.csv ] || { echo "CLOCK FAIL: no spare list"; exit 1; }; \
+  SPARE_FLOPS_TOP=$(call spare_flops,$(TOP_BUILD)/spares.csv) SPARE_FLOPS_PARTITION=$(call spare_flops,$(PART_BUILD)/spares.csv) \
+  PARTITION_COUNT=$(PARTITION_COUNT) $(call timing_env,$(1),$(2),$(3)) TIMING_CORNER=$(CLOCK_CORNER) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
     TOP_TREE_BUDGET=$(TOP_TREE_BUDGET) SLOT_SPREAD_BUDGET=$(SLOT_SPREAD_BUDGET) \
     PARTITION_TREE_BUDGET=$(PARTITION_TREE_BUDGET) PARTITION_SKEW_BUDGET=$(PARTITION_SKEW_BUDGET) \
     SPINE_MATCH_BUDGET=$(SPINE_MATCH_BUDGET) \
@@ -176,7 +182,7 @@ clock_check = mkdir -p $(2) && { \
   sed -n '/^no clock tree/p; /^group /,/^skew /p' $(2)/clock.log; grep -E -A5 '^Error' $(2)/clock.log; \
   $(call check_verdict,CLOCK,$(2)/clock.log) && [ $$status -eq 0 ]; }
 
-check-clock: $(TIMING_INPUTS) scripts/flat_design.tcl scripts/check_clock.tcl
+check-clock: $(TIMING_INPUTS) scripts/flat_design.tcl scripts/check_clock.tcl $(TOP_BUILD)/spares.csv $(PART_BUILD)/spares.csv
 	@$(verify_copies)
 	@echo "clock insertion and skew, flat, at corner $(CLOCK_CORNER), on $(call TIMING_NETLIST,twill_rdu)"
 	@$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CLOCK_FOLDER))
@@ -220,7 +226,6 @@ bump-points: $(BUMP_DB) scripts/bump_points.tcl
 	@$(call bump_points,$<,0,$(BUMP_BUILD)/bump_points.log) && \
 	  sed -n '/^\[power\]/,/^$$/p' $(BUMP_BUILD)/bump_points.log | sed '/^$$/d' > $(BUMP_BUILD)/bump_points.toml
 	@python3 scripts/splice_power.py signoff/twill_rdu.toml $(BUMP_BUILD)/bump_points.toml
-	@python3 scripts/splice_power.py signoff/twill_rdu-eco.toml $(BUMP_BUILD)/bump_points.toml
 
 # BAD INPUTS
 # Each target passes only when its check fails on a broken copy, for the reason that the copy was made to
@@ -231,7 +236,39 @@ must_fail = if ( $(1) ) > $(2) 2>&1; then echo "the check passed a bad input, se
 
 CHECK_CASES := $(CHECK_BUILD)/cases
 
-check-bad: check-bad-scan check-bad-four-state check-bad-vt check-bad-clock check-bad-flat check-bad-bump-points
+# SPARES
+# Each level's spare sets by type and place, for a later metal fix, and the check that every logic cell and
+# control register has a set within the level's distances. The settings are read from the level's flow
+# settings, so the check holds the layout to what placed it.
+spare_setting = $(shell sed -n 's/^set spare_$(2) *\([0-9.]*\).*/\1/p' flow/$(1)/spares.tcl)
+spare_prefixes = $(shell sed -n '/^set spare_control_prefixes {/,/^}/p' flow/$(1)/spares.tcl | grep -v '[{}]')
+SPARE_MIX := $(shell sed -n '/^set spare_mix {/,/^}/p' flow/spares.tcl | grep -v '[{}]' | awk '{printf "%s%s=%s", sep, $$1, $$3; sep=","}')
+SPARE_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+
+# $(call spare_check,LEVEL,DEF,CSV)
+spare_check = python3 scripts/spare_list.py --def $(2) --design $(1) --lef $(SPARE_LEFS) --lib $(SPARE_LIBS) \
+  --core-distance $(call spare_setting,$(1),core_distance) --control-distance $(call spare_setting,$(1),control_distance) \
+  --control-prefixes $(call spare_prefixes,$(1)) --mix $(SPARE_MIX) --csv $(3)
+
+.PHONY: check-spares check-bad-spares
+$(BUILD)/rdu_part/spares.csv $(BUILD)/twill_rdu/spares.csv: $(BUILD)/%/spares.csv: \
+    $(BUILD)/%/final.def scripts/spare_list.py flow/spares.tcl flow/%/spares.tcl
+	@$(call spare_check,$*,$<,$@.new) > $(@:.csv=.txt) || { cat $(@:.csv=.txt); rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+check-spares: $(BUILD)/rdu_part/spares.csv $(BUILD)/twill_rdu/spares.csv
+	@cat $(BUILD)/rdu_part/spares.txt $(BUILD)/twill_rdu/spares.txt
+
+# The check must fail on a layout with one set taken out, and on the placed layout, which has none.
+check-bad-spares: $(BUILD)/rdu_part/final.def $(BUILD)/rdu_part/3_place.def scripts/spare_list.py
+	@mkdir -p $(CHECK_CASES)
+	@sed -E '/^ *- spare_23_[a-z0-9_]+ [A-Za-z0-9]+_ASAP7_75t_R /d' $(BUILD)/rdu_part/final.def > $(CHECK_CASES)/no_set_23.def
+	@$(call must_fail,$(call spare_check,rdu_part,$(CHECK_CASES)/no_set_23.def,$(CHECK_CASES)/no_set_23.csv),$(CHECK_CASES)/spares_set.log,SPARES FAIL)
+	@$(call must_fail,$(call spare_check,rdu_part,$(BUILD)/rdu_part/3_place.def,$(CHECK_CASES)/none.csv),$(CHECK_CASES)/spares_none.log,SPARES FAIL)
+
+check-bad: check-bad-scan check-bad-four-state check-bad-vt check-bad-clock check-bad-flat check-bad-bump-points \
+  check-bad-spares
 
 check-bad-scan: $(CHECK_CELLS) $(PART_BUILD)/$(CHECK_STAGE).v tests/cases/scan_enable_cut.json tests/cases/scan_swap.json
 	@mkdir -p $(CHECK_CASES)
@@ -304,11 +341,19 @@ $(CHECK_CASES)/clock_unrouted/twill_rdu.def: $(call TIMING_DEF,twill_rdu)
 
 CLOCK_CUT := $(CHECK_CASES)/partition_clock_cut.v $(CHECK_CASES)/partition_clock_cut.spef
 
-check-bad-clock: $(TIMING_INPUTS) $(CLOCK_CUT) $(CHECK_CASES)/clock_unrouted/twill_rdu.def $(CHECK_CASES)/partition_clock_slow.spef
+# A functional register of the partition clocked from a spare set's tie net, as a patch could leave it.
+$(CHECK_CASES)/register_clock_tied.v: $(call TIMING_NETLIST,rdu_part) tests/cases/register_clock_tied.json scripts/netlist_edit.py
+	@mkdir -p $(@D)
+	@python3 scripts/netlist_edit.py tests/cases/register_clock_tied.json $< $@
+
+check-bad-clock: $(TIMING_INPUTS) $(CLOCK_CUT) $(CHECK_CASES)/clock_unrouted/twill_rdu.def $(CHECK_CASES)/partition_clock_slow.spef \
+    $(CHECK_CASES)/register_clock_tied.v $(TOP_BUILD)/spares.csv $(PART_BUILD)/spares.csv
 	@$(call must_fail,$(call clock_check,$(CHECK_CASES)/partition_clock_cut.v,$(CHECK_CASES)/clock,\
 	  TOP_SPEF=$(CHECK_CASES)/partition_clock_cut.spef),$(CHECK_CASES)/clock.log,CLOCK FAIL.*without an arrival)
 	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_unrouted,TOP_DEF=$(CHECK_CASES)/clock_unrouted/twill_rdu.def),$(CHECK_CASES)/clock_unrouted.log,CLOCK FAIL.*clock nets without parasitics)
 	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_slow,TOP_SPEF=$(CHECK_CASES)/partition_clock_slow.spef),$(CHECK_CASES)/clock_slow.log,CLOCK FAIL.*top tree)
+	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_tied,\
+	  PART_NETLIST=$(CHECK_CASES)/register_clock_tied.v),$(CHECK_CASES)/clock_tied.log,CLOCK FAIL.*clock pins without an arrival)
 
 FLAT_CASES := spef_dropped/rdu_part.spef spef_dropped/twill_rdu.spef spef_garbage/twill_rdu.spef \
   spef_unknown_pin/rdu_part.spef def_unrouted/rdu_part.def

@@ -1,32 +1,13 @@
 # RELEASE
-# make handoff writes release 1.2: both levels of its ECO, with the views that the ECO wrote.
-# HANDOFF_RELEASE=1.1 and 1.0 write the earlier releases into folders of their own.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.0)
-HANDOFF := $(BUILD)/handoff_1.0
+# make handoff writes both levels as the flow built them, with their final views and spare lists.
+HANDOFF := $(BUILD)/handoff
 LEVEL_DIR_rdu_part := $(BUILD)/rdu_part
 LEVEL_DIR_twill_rdu := $(BUILD)/twill_rdu
 HANDOFF_CONFIG_rdu_part := signoff/rdu_part.toml
 HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu.toml
-HANDOFF_STAGES := 'gds/*=gds' 'lef/*=final_views' 'lib/*.lib=final_views' 'netlist/*=final' 'spef/*=final'
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF := $(BUILD)/handoff_1.1
-LEVEL_DIR_rdu_part := $(ECO_PART_eco)
-LEVEL_DIR_twill_rdu := $(ECO_TOP_eco)
-HANDOFF_CONFIG_rdu_part := signoff/rdu_part-eco.toml
-HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu-eco.toml
-# The top's netlist and parasitics are copies of release 1.0's, whose final stage has no stamp here.
-HANDOFF_STAGES := 'gds/*=gds' 'lef/*=views' 'lib/*.lib=views' 'netlist/*=eco_final' 'spef/*=eco_final'
-else
-HANDOFF := $(BUILD)/handoff
-LEVEL_DIR_rdu_part := $(ECO_PART_eco12)
-LEVEL_DIR_twill_rdu := $(ECO_TOP_eco12)
-HANDOFF_CONFIG_rdu_part := signoff/rdu_part-eco12.toml
-HANDOFF_CONFIG_twill_rdu := signoff/twill_rdu-eco12.toml
-HANDOFF_STAGES := 'gds/*=gds' 'lef/*=views' 'lib/*.lib=views' 'netlist/*=eco_final' 'spef/*=eco_final' \
+HANDOFF_STAGES := 'gds/*=gds' 'lef/*=final_views' 'lib/*.lib=final_views' 'netlist/*=final' 'spef/*=final' \
   'spares/*=spare_list'
 HANDOFF_SPARES := 1
-endif
 HANDOFF_BLOCK_LIBS_rdu_part :=
 HANDOFF_BLOCK_LIBS_twill_rdu := $(LEVEL_DIR_rdu_part)/views/rdu_part_slow.lib
 
@@ -62,7 +43,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/spef/$(level).sp
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_copy,$(HANDOFF)/lib/$(level)_$(corner).lib,$(LEVEL_DIR_$(level))/views/$(level)_$(corner).lib))))
 $(eval $(call handoff_copy,$(HANDOFF)/netlist/rdu_part.v,$(LEVEL_DIR_rdu_part)/final.v))
-# The spares of release 1.2 by set, type and place, for a fix in metal alone.
+# The spares by set, type and place, for a fix in metal alone.
 $(if $(HANDOFF_SPARES),$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF)/spares/$(level).csv,$(LEVEL_DIR_$(level))/spares.csv))))
 
 # The final views write one Liberty file a corner beside the abstract.
@@ -239,24 +220,3 @@ doc/images/twill_rdu_gds.png: $(HANDOFF)/gds/twill_rdu.gds scripts/handoff_image
 
 images: doc/images/twill_rdu_gds.png
 
-# BUDGETS OF THE RELEASES
-# Releases 1.1 and 1.2 must keep release 1.0's port budgets. Each delay counts from the register nearest the
-# mean clock arrival, which the ECO's cells can move to a neighbour, so that reference is left out of the diff.
-# BUDGET_RELEASE names the hand-off folder that is compared.
-.PHONY: handoff-budget-diff
-BUDGET_RELEASE ?= $(BUILD)/handoff
-BUDGET_DIFF := $(BUDGET_RELEASE)/work/budget_diff
-without_reference = grep -v '^\#' $(1) | sed 's/-reference_pin \[get_pins {[^}]*}\] //'
-handoff-budget-diff:
-	@mkdir -p $(BUDGET_DIFF)
-	@ls $(BUDGET_RELEASE)/budgets/rdu_part_*.sdc > /dev/null || { echo "BUDGETS FAIL: no budgets in $(BUDGET_RELEASE)"; exit 1; }
-	@for file in $(BUDGET_RELEASE)/budgets/rdu_part_*.sdc; do \
-	  name=$$(basename $$file); other=$(BUILD)/handoff_1.0/budgets/$$name; \
-	  [ -f $$other ] || { echo "BUDGETS FAIL: no $$other, run make handoff HANDOFF_RELEASE=1.0"; exit 1; }; \
-	  $(call without_reference,$$file) > $(BUDGET_DIFF)/$$name.release; \
-	  $(call without_reference,$$other) > $(BUDGET_DIFF)/$$name.1.0; \
-	  diff $(BUDGET_DIFF)/$$name.release $(BUDGET_DIFF)/$$name.1.0 > /dev/null \
-	    || { echo "BUDGETS FAIL: $$file differs from $$other"; exit 1; }; \
-	  echo "$$name: $$(grep -c '^set_' $(BUDGET_DIFF)/$$name.release) statements equal to release 1.0's"; \
-	done
-	@echo "BUDGETS PASS: $(BUDGET_RELEASE) keeps release 1.0's port budgets"

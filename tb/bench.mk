@@ -40,3 +40,23 @@ bench-four-state: $(BENCH_BUILD)/four_state/files.f
 			> $$log 2>&1; \
 		if ( $(call bench_check,$$log) ); then echo "$$run: pass"; else echo "$$run: FAIL"; status=1; fi; \
 	done; exit $$status
+
+# HOLD MUTANT
+# The aged-hold phase of run aging on a copy of the RTL in which any registered pick of the held die clears
+# the hold, not only a soft pick of its channel: it must fail on the buffer taken by the later die.
+HOLD_MUTANT := $(BENCH_BUILD)/hold_mutant
+
+.PHONY: check-hold-mutant
+check-hold-mutant: $(BENCH_DESIGN) $(BENCH_OWN) tb/icg_cell.sv
+	@rm -rf $(HOLD_MUTANT) && mkdir -p $(HOLD_MUTANT) && cp -r rtl $(HOLD_MUTANT)/
+	@sed -i 's/assign hold_clear = pick_q && pick_soft && pick_channel == 1.(c) && /assign hold_clear = /' \
+	  $(HOLD_MUTANT)/rtl/scheduler.sv
+	@grep -q 'assign hold_clear = (|(hold\[c\]' $(HOLD_MUTANT)/rtl/scheduler.sv \
+	  || { echo "HOLD MUTANT FAIL: the scheduler's hold clear was not found to mutate"; exit 1; }
+	@verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module twill_rdu_tb -Mdir $(HOLD_MUTANT)/obj -o twill_rdu_tb \
+	  $$(ls $(HOLD_MUTANT)/rtl/*.sv macros/*.sv | LC_ALL=C sort) tb/icg_cell.sv $(BENCH_OWN) \
+	  > $(HOLD_MUTANT)/build.log 2>&1 || { tail -5 $(HOLD_MUTANT)/build.log; exit 1; }
+	@$(call must_fail,$(HOLD_MUTANT)/obj/twill_rdu_tb +test=aging +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(HOLD_MUTANT)/sim.log 2>&1; cat $(HOLD_MUTANT)/sim.log; \
+	  grep -v '^- ' $(HOLD_MUTANT)/sim.log | tail -n 1 | grep -qx 'BENCH PASS',$(HOLD_MUTANT)/run.log,BENCH FAIL aging: aged hold: ch[0-9]* die 10 .*took the buffer held for die 3)
