@@ -118,6 +118,5 @@ feed-points: $(BUILD)/twill_rdu/2_pdn.odb
 	  || { tail $(BUILD)/rdu_part/logs/feed_points.log; exit 1; }
 	@sed -n '/^sources/,/^]/p' $(BUILD)/rdu_part/logs/feed_points.log > $(BUILD)/rdu_part/feed_points.toml
 	@python3 scripts/splice_power.py signoff/rdu_part.toml $(BUILD)/rdu_part/feed_points.toml
-	@python3 scripts/splice_power.py signoff/rdu_part-eco.toml $(BUILD)/rdu_part/feed_points.toml
 	@grep '^FEED' $(BUILD)/rdu_part/logs/feed_points.log
 .PHONY: feed-points
