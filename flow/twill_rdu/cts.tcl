@@ -172,7 +172,7 @@ proc mean_late_arrival {pins} {
 set spine_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [$pin instance] ref_name]
-  if {[string match SDFH* $cell] || [string match DFF* $cell]} {
+  if {([string match SDFH* $cell] || [string match DFF* $cell]) && ![string match spare_* [get_full_name [$pin instance]]]} {
     lappend spine_clock_pins $pin
   }
 }
@@ -181,6 +181,9 @@ for {set round 0} {$round < 4} {incr round} {
   set target [expr {[mean_late_arrival $partition_clock_pins] + $partition_clock_latency}]
   set spine [mean_late_arrival $spine_clock_pins]
   puts [format "round %d: partition registers %.1f ps, spine registers %.1f ps" $round $target $spine]
+  if {!($target > 0.0 && $target < 1e6 && $spine > 0.0 && $spine < 1e6)} {
+    error "no mean arrival to match the spine to"
+  }
   if {$target - $spine < $clock_match_tolerance} {
     break
   }
