@@ -10,7 +10,9 @@ read_sdc constraints/twill_rdu_func.sdc
 
 # SINK ARRIVALS
 # Late arrivals at every register and SRAM clock pin, with the late derate of the constraints.
-# A spare flop has its clock pin on a tie cell, so it has no arrival and is counted apart.
+# A spare flop (an instance named spare_) has its clock pin on its set's tie cell, so it has no arrival and
+# is counted apart. Every other clock pin without an arrival fails the check.
+set spare_flops [expr {$::env(SPARE_FLOPS_TOP) + $::env(PARTITION_COUNT) * $::env(SPARE_FLOPS_PARTITION)}]
 set arrivals {}
 set unclocked {}
 set tied 0
@@ -18,8 +20,10 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $late] || abs($late) > 1e6} {
+    set instance [lindex [split [get_full_name [get_cells -of_objects $pin]] /] end]
     set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    if {[string match spare_* $instance] && [llength $drivers] == 1
+        && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
       incr tied
     } else {
       lappend unclocked $name
@@ -128,7 +132,7 @@ foreach name $::bare_nets {
   }
 }
 puts "clock nets without parasitics: [llength $bare_clock_nets]"
-puts "register clock pins tied low (spare flops): $tied"
+puts "register clock pins tied low (spare flops): $tied, against $spare_flops in the spare lists"
 
 # VERDICT
 set failures {}
@@ -137,6 +141,9 @@ if {[llength $bare_clock_nets] > 0} {
 }
 if {[llength $unclocked] > 0} {
   lappend failures "[llength $unclocked] clock pins without an arrival, such as [lindex $unclocked 0]"
+}
+if {$tied != $spare_flops} {
+  lappend failures "$tied spare flops with a tied clock, against $spare_flops in the spare lists"
 }
 if {!$::clock_tree_built} {
   lappend failures "the clock has no tree, so nothing was measured"

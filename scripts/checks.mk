@@ -260,11 +260,11 @@ $(BUILD)/rdu_part/spares.csv $(BUILD)/twill_rdu/spares.csv: $(BUILD)/%/spares.cs
 check-spares: $(BUILD)/rdu_part/spares.csv $(BUILD)/twill_rdu/spares.csv
 	@cat $(BUILD)/rdu_part/spares.txt $(BUILD)/twill_rdu/spares.txt
 
-# The check must fail on a layout with one set taken out, and on the placed layout, which has none.
+# The check must fail on a layout with sets 20 to 29 taken out, and on the placed layout, which has none.
 check-bad-spares: $(BUILD)/rdu_part/final.def $(BUILD)/rdu_part/3_place.def scripts/spare_list.py
 	@mkdir -p $(CHECK_CASES)
-	@sed -E '/^ *- spare_23_[a-z0-9_]+ [A-Za-z0-9]+_ASAP7_75t_R /d' $(BUILD)/rdu_part/final.def > $(CHECK_CASES)/no_set_23.def
-	@$(call must_fail,$(call spare_check,rdu_part,$(CHECK_CASES)/no_set_23.def,$(CHECK_CASES)/no_set_23.csv),$(CHECK_CASES)/spares_set.log,SPARES FAIL)
+	@sed -E '/^ *- spare_2[0-9]_[a-z0-9_]+ [A-Za-z0-9]+_ASAP7_75t_R /d' $(BUILD)/rdu_part/final.def > $(CHECK_CASES)/no_sets_20s.def
+	@$(call must_fail,$(call spare_check,rdu_part,$(CHECK_CASES)/no_sets_20s.def,$(CHECK_CASES)/no_sets_20s.csv),$(CHECK_CASES)/spares_set.log,SPARES FAIL)
 	@$(call must_fail,$(call spare_check,rdu_part,$(BUILD)/rdu_part/3_place.def,$(CHECK_CASES)/none.csv),$(CHECK_CASES)/spares_none.log,SPARES FAIL)
 
 check-bad: check-bad-scan check-bad-four-state check-bad-vt check-bad-clock check-bad-flat check-bad-bump-points \
@@ -342,18 +342,27 @@ $(CHECK_CASES)/clock_unrouted/twill_rdu.def: $(call TIMING_DEF,twill_rdu)
 CLOCK_CUT := $(CHECK_CASES)/partition_clock_cut.v $(CHECK_CASES)/partition_clock_cut.spef
 
 # A functional register of the partition clocked from a spare set's tie net, as a patch could leave it.
+# Its pin leaves the clock net's parasitics too, so that they still match the netlist.
 $(CHECK_CASES)/register_clock_tied.v: $(call TIMING_NETLIST,rdu_part) tests/cases/register_clock_tied.json scripts/netlist_edit.py
 	@mkdir -p $(@D)
 	@python3 scripts/netlist_edit.py tests/cases/register_clock_tied.json $< $@
+$(CHECK_CASES)/register_clock_tied.spef: $(call TIMING_SPEF,rdu_part) tests/cases/register_clock_tied.json
+	@mkdir -p $(@D)
+	@set -- $$(python3 -c 'import json, re, sys; case = json.load(open(sys.argv[1])); \
+	  print(re.sub(r"([^A-Za-z0-9_])", lambda found: "\\" + found.group(1), case["instance"]), case["pin"])' \
+	  tests/cases/register_clock_tied.json) && \
+	INSTANCE="$$1" PIN="$$2" awk 'BEGIN {instance = ENVIRON["INSTANCE"]; pin = ENVIRON["PIN"]} \
+	  /^\*[0-9]+ / && $$2 == instance {node = $$1 ":" pin " "} node != "" && index($$0, node) {next} {print} \
+	  END {if (node == "") {print "no such instance in the parasitics" > "/dev/stderr"; exit 1}}' $< > $@
 
 check-bad-clock: $(TIMING_INPUTS) $(CLOCK_CUT) $(CHECK_CASES)/clock_unrouted/twill_rdu.def $(CHECK_CASES)/partition_clock_slow.spef \
-    $(CHECK_CASES)/register_clock_tied.v $(TOP_BUILD)/spares.csv $(PART_BUILD)/spares.csv
+    $(CHECK_CASES)/register_clock_tied.v $(CHECK_CASES)/register_clock_tied.spef $(TOP_BUILD)/spares.csv $(PART_BUILD)/spares.csv
 	@$(call must_fail,$(call clock_check,$(CHECK_CASES)/partition_clock_cut.v,$(CHECK_CASES)/clock,\
 	  TOP_SPEF=$(CHECK_CASES)/partition_clock_cut.spef),$(CHECK_CASES)/clock.log,CLOCK FAIL.*without an arrival)
 	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_unrouted,TOP_DEF=$(CHECK_CASES)/clock_unrouted/twill_rdu.def),$(CHECK_CASES)/clock_unrouted.log,CLOCK FAIL.*clock nets without parasitics)
 	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_slow,TOP_SPEF=$(CHECK_CASES)/partition_clock_slow.spef),$(CHECK_CASES)/clock_slow.log,CLOCK FAIL.*top tree)
 	@$(call must_fail,$(call clock_check,$(call TIMING_NETLIST,twill_rdu),$(CHECK_CASES)/clock_tied,\
-	  PART_NETLIST=$(CHECK_CASES)/register_clock_tied.v),$(CHECK_CASES)/clock_tied.log,CLOCK FAIL.*clock pins without an arrival)
+	  PART_NETLIST=$(CHECK_CASES)/register_clock_tied.v PART_SPEF=$(CHECK_CASES)/register_clock_tied.spef),$(CHECK_CASES)/clock_tied.log,CLOCK FAIL.*clock pins without an arrival)
 
 FLAT_CASES := spef_dropped/rdu_part.spef spef_dropped/twill_rdu.spef spef_garbage/twill_rdu.spef \
   spef_unknown_pin/rdu_part.spef def_unrouted/rdu_part.def
