@@ -228,7 +228,10 @@ both levels at 100 ps. The plan splits them as follows.
   partition pin (190 um along the south band, 240 um up the spine to the
   centre, 180 um out to a row). A BUFx12 (LVT) stage driving 40 fF takes
   56 ps, and 200 um of double-width M6 adds about 16 ps, so the trunk costs
-  about 36 ps per 100 um, or 220 ps.
+  about 36 ps per 100 um, or 220 ps. This estimate assumes a double-width
+  rule that the flow does not apply: the trunk is built at default width and
+  spacing on M4 to M7, and ``make check-clock`` measures the top tree as
+  built against its 330 ps.
 * A partition holds about 6,000 flops (16 chains of about 375). With leaf
   buffers of about 20 flops and a fanout of about five above them, the tree
   has four stages. A BUFx12 (LVT) stage driving 25 fF takes 46 ps, so the

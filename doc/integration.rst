@@ -617,7 +617,9 @@ samples it low as the first. Before the first reset they are unknown.
      - no effect
      - as in function
    * - ``egr_valid``
-     - low
+     - low; a map in transfer is abandoned without ``egr_last``, so a soft
+       decoder that is not reset with the block must drop a map without
+       ``egr_last`` when the next ``egr_first`` comes
      - rises with the first finished map
    * - ``egr_ready``
      - no transfer, since ``egr_valid`` is low
@@ -633,25 +635,21 @@ beats or sends commands again. A sequencer that never raises
   without a reject. Upstream counts all open reads as closed at a reset.
 - The four-state simulation of the synthesized netlists of both runs shows no
   control output unknown after reset.
-- The number of cycles from the rise of ``rst_n`` to the rise of
-  ``rpt_ready`` was not measured. It is at least the length of the sweep.
+- ``rpt_ready`` rises 264 cycles after ``rst_n`` rises (as built), once
+  the 256-cycle sweep has finished in every partition.
 
 Disabling a channel
 -------------------
 
-A channel whose bit of ``CHANNEL_ENABLE`` is clear has every report
-returned on ``rpt_reject_*`` with reason ``10``, passes and failures alike.
-Its soft sequences run to their end and its maps leave as usual, but a
-context that waits for its report, or a hard retry that is picked after the
-write, keeps its slot until the bit is set again and the report is sent
-again, or until a reset (Twill-RDU interface, section Writes that meet open
-contexts). This is finding W1 of the design review, open in release 1.3.
-
-- Clear a channel's bit only once upstream counts no open context of that
-  channel, that is, once every read of the channel has had its pass report
-  or its soft map.
-- After a reject with reason ``10``, keep the report, and send it again
-  once the bit is set, or count the read as closed at the next reset.
+A channel whose bit of ``CHANNEL_ENABLE`` is clear takes no new read: a
+failure report that would open a context, and a pass report that matches no
+context, are returned on ``rpt_reject_*`` with reason ``10``. A report that
+matches an open context of its die is handled as usual, so a context that
+waits for its report closes when the report comes, and the channel's ready
+contexts, soft sequences and maps go on as usual (Twill-RDU interface,
+section Writes that meet open contexts). A channel's bit can therefore be
+cleared at any time, and upstream keeps a report rejected with reason ``10``
+until the bit is set again, or counts the read as closed.
 
 Timing at the ports
 -------------------
@@ -781,7 +779,7 @@ spine-side port of any slot keeps +73.8 ps of setup (``scan_out[1]`` of
      - 14 cycles
    * - egress per codeword
      - 256 cycles
-     - 258 cycles
+     - 256 cycles
 
 One netlist in eight slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -844,7 +842,6 @@ Not checked, or resting on estimates
   every SRAM at the specification's figure alone.
 - Glitch power is left out, because the activity comes from a simulation
   without cell delays.
-- The time from reset to ``rpt_ready`` was not measured.
 - The LEF and Liberty views were not tried in a chip-level session.
 
 .. list-table:: DRC windows

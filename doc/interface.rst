@@ -67,11 +67,11 @@ Top-level ports
    * - ``egr_tag``
      - out
      - 16
-     - command tag of the map's context
+     - command tag of the map's context, held on every beat of the map
    * - ``egr_channel``, ``egr_die``
      - out
      - 4, 4
-     - channel and die of the map
+     - channel and die of the map, held on every beat of the map
    * - ``chN_cmd_valid``, ``chN_cmd_ready``
      - out, in
      - 1
@@ -100,7 +100,8 @@ Top-level ports
 Channels 0 to 7 are on the west edge and 8 to 15 on the east edge, in order
 from the south. Every top-level port except ``clk`` and ``rst_n`` is
 synchronous to ``clk``. On ``chN_cmd_*`` and ``egr_*`` the block holds valid and data
-unchanged from the cycle valid rises until the transfer.
+unchanged from the cycle valid rises until the transfer. Only a reset ends
+them without a transfer (see Reset).
 
 Partition ports
 ---------------
@@ -152,18 +153,22 @@ ports are:
    * - ``egr_tag``, ``egr_die``
      - out
      - 16, 4
-     - tag and die of the map
+     - tag and die of the map, held on every beat of the map
    * - ``egr_channel``
      - out
      - 1
-     - 0 for the even channel, 1 for the odd one
+     - 0 for the even channel, 1 for the odd one, held on every beat of the
+       map
    * - ``init_done``
      - out
      - 1
      - the shift-history clearing sweep has finished since reset
 
 Every spine-side port is registered inside the partition. ``bc_valid`` has no
-ready: a partition takes one packet in every cycle. A reject on ``rej_valid``
+ready: a partition takes one packet in every cycle. The partition's ``rst_n``
+is synchronous. Its outputs are low from the first edge that samples
+``rst_n`` low, and ``init_done`` rises 256 cycles after ``rst_n`` rises (as
+built), once the shift-history sweep has finished. A reject on ``rej_valid``
 follows its packet's ``bc_valid`` by at most 6 cycles, because the spine sizes
 its reject FIFO for that bound.
 
@@ -231,7 +236,12 @@ Returned reports
 
 Every accepted report leaves either its effect or exactly one reject. A
 configuration write is never rejected. A packet of the reserved kind is
-returned with its tag, channel and die read from the report's positions.
+returned with reason ``11``, whatever ``CHANNEL_ENABLE`` holds, and with its
+tag, channel and die read from the report's positions.
+
+The order of rejects is free. The spine's own returns (reason ``11``) can
+pass those of the partitions, and rejects of partitions in different rows can
+pass each other, so each reject names its kind, tag, channel and die.
 
 Sense commands
 --------------
@@ -360,7 +370,13 @@ round robin and books its next map while the current one streams:
 While the soft decoder holds ``egr_ready`` high, ``egr_*`` carries a beat in
 every cycle, so the first beat of a finished map leaves within 36 x 256 =
 9,216 cycles (126 x 256 = 32,256 for partitions 2, 3, 6 and 7) plus the
-pipeline latency of the partition and the spine.
+pipeline latency. That latency runs from the edge that takes the map's last
+sense beat to the edge after which ``egr_first`` is high, with egress idle.
+In the partition it passes the sense input register, the lane assembly, the
+last word's write, the map's finish, the read of its first word and the
+egress register, and up to 6 cycles were seen at the partition's ports. The
+spine's station, arbiter and port registers add the rest, and up to 13 cycles
+were seen at the top's.
 
 Registers
 ---------
@@ -578,6 +594,8 @@ reaches class 3 alone and takes it.
 
 A hard retry reserves its die until its command has been accepted on the
 channel and the registered ``die_ready`` of the die has then been seen low.
+The low must be sampled at an edge after the one that accepts the command: a
+low sampled at the accepting edge does not count.
 The sequencer must drive ``die_ready`` low within 16 cycles of accepting a
 hard command and hold it low for at least two cycles. While a die is reserved by a soft
 sequence its ``die_ready`` is ignored. A soft sequence
@@ -587,10 +605,12 @@ again in the cycle after its release, at the earliest.
 
 The context of a soft sequence is freed when its map is complete. Upstream
 counts it as closed when the last beat of its map has been transferred on
-``egr_*``. A map buffer is free for a new soft pick once the last beat of its
-map has left the partition, which is earlier than that beat's transfer on
-``egr_*``, since the spine's egress stages and FIFO hold beats of maps in
-flight.
+``egr_*``. A map buffer is free for a new soft pick once the last word of its
+map has been read from it, up to three beats before that beat leaves the
+partition: the partition's egress register and skid buffer can still hold
+beats 253 to 255 of the map while its ``egr_ready`` is low, so a soft pick of
+the channel can come before they leave. The spine's egress stages and FIFO
+hold further beats on their way to ``egr_*``.
 
 Each channel has a command queue of four entries. A soft sequence sends its S
 commands in order; its commands after the first take the channel's credits
@@ -610,6 +630,12 @@ without a reject.
 spine's pipeline. While the block is in reset, and until every partition has
 finished its shift-history sweep, ``rpt_ready`` is low; ``chN_cmd_valid``,
 ``rpt_reject_valid`` and ``egr_valid`` are low; and sense beats are dropped.
+``rpt_ready`` rises 264 cycles after ``rst_n`` rises (as built).
+At a reset, ``egr_valid`` and ``chN_cmd_valid`` can fall without a transfer.
+A map in transfer is abandoned and never sends ``egr_last``, and a command
+that has not been accepted is withdrawn. A soft decoder that is not reset
+with the block must therefore drop a map without ``egr_last`` when the next
+``egr_first`` comes.
 A reset clears every context, reservation, queue and map buffer. After reset,
 a channel drops its sense beats and takes no pick until its
 ``chN_sense_idle`` has been seen high, since the sequencer is not reset with
@@ -627,8 +653,9 @@ Timing at the ports
 Latency: a failure report accepted on ``rpt_*`` for an idle die of a free
 channel, with an empty report queue and no older eligible context in its
 partition, gives its command on ``chN_cmd_*`` at most 14 cycles later,
-counted from the edge that transfers the report to the first edge at which
-``chN_cmd_valid`` is high with that command (8 as built).
+counted from the edge that transfers the report to the edge after which
+``chN_cmd_valid`` is high with that command (8 as built). The sequencer can
+take the command at the next edge at the earliest.
 
 Throughput: the partitions take one packet a cycle. Rejects return up the
 spine through small FIFOs at the stations, and where rejects of partitions in
@@ -637,7 +664,18 @@ FIFOs have room again, so that no reject is lost. Only then does the report
 queue hold reports. Its SRAMs are single-port, so while it holds reports it
 makes one access a cycle, a push or a pop, and with reports arriving at full
 rate it alternates a push and a pop, so ``rpt_ready`` is also low in every
-other cycle while the queue drains under input. ``rpt_ready`` falls while the
+other cycle while the queue drains under input.
+
+Rejects: a reject is high on ``rpt_reject_*`` at most 27 cycles after the
+edge that transfers its report. Its path takes 12 cycles to the port with an
+empty reject FIFO: the ingress register, the decode and station stages to
+the partition, at most 6 cycles from ``bc_valid`` to ``rej_valid`` with the
+station's return, the FIFO's input register and its port register. The FIFO
+at the north end has 16 entries and sends one reject a cycle, and the stop
+keeps it from overflowing, so at most 15 rejects wait ahead of one. Paths of
+different rows differ in length, so a reject can wait behind those of later
+reports. Under full-rate rejects (run ``reject``) at most 12 cycles were
+seen. ``rpt_ready`` falls while the
 queue has fewer than 16 free entries. A queue that receives nothing drains at
 one report a cycle. Egress gives a map beat in every cycle that ``egr_ready`` is
 high while a finished map is waiting.

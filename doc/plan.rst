@@ -110,8 +110,9 @@ Spine units
        reports can push or pop in one cycle, not both.
      - two 256x64, side by side
    * - ``rdu_config``
-     - Spine registers. Returns reports for a disabled channel and packets of
-       the reserved kind into the reject path at the north end.
+     - Spine registers. Flags the reports of a disabled channel for their
+       partition, and returns packets of the reserved kind into the reject
+       path at the north end.
      - flops
    * - ``rdu_reject``
      - Reject path from the partitions up the spine to ``rpt_reject_*``. The
@@ -269,12 +270,17 @@ This rule is given in the Twill-RDU interface, section Scheduling. While
 egress is saturated, an old soft context would otherwise lose each buffer
 that frees to whichever die happens to be eligible in that cycle. A soft head
 of class 3 that finds no free map buffer therefore places a hold on its
-channel. The next buffer that frees is kept for that die, the die takes no
-hard pick, and no other die of the channel takes a soft pick until the head
-is picked. Hard picks of the other dies of the channel go on. A channel has
-one hold at a time. Where several aged soft heads of one channel wait, the
-hold goes to the first of them in round-robin order and passes to the next
-after its pick.
+channel. The next buffer that frees is kept for that die, and the die takes
+no hard pick until the head is picked. No other die of the channel takes a
+soft pick while the held die can take the buffer, that is while its
+registered ``die_ready`` is high or the block reserves it. A die that is busy
+with other work, such as a program or an erase, can keep ``die_ready`` low
+for hundreds of thousands of cycles, so while the held die is in that state
+the other dies' soft heads take free buffers as usual and the hold waits for
+the next one. Hard picks of the other dies of the channel go on. A channel
+has one hold at a time. Where several aged soft heads of one channel wait,
+the hold goes to the first of them in round-robin order and passes to the
+next after its pick.
 
 Release
 ~~~~~~~
@@ -316,24 +322,27 @@ is then 1 when the senses disagree and 0 when they all agree. Patterns that
 are not monotonic are passed to the soft decoder as the table there gives
 them.
 
-Sense data of two soft sequences can interleave on one channel (A1 B1 A2 B2
-and so on). The order FIFO keeps them apart. An entry is pushed for each
-accepted soft command and gives the buffer, the die, and whether the sense is
-the first or last of its sequence. The merge pops one entry per 1024 beats.
+The commands of a soft sequence are contiguous on its channel (Twill-RDU
+interface, section Scheduling), and sense data return in command order, so
+the data of two sequences never interleave. The order FIFO gives the buffer
+of each sense. An entry is pushed for each accepted soft command and gives
+the buffer, the die, and whether the sense is the first or last of its
+sequence. The merge pops one entry per 1024 beats.
 At most two sequences of a channel hold a buffer, each of at most seven
 senses, so at most 14 entries are outstanding and the FIFO has 16.
 
 ``part_egress`` alternates between the two channels of the partition and
 ``rdu_egress`` takes partitions in round-robin order, one whole map at a time.
-At saturation a finished map waits behind at most 15 others, which is 3,840
-cycles.
+A finished map waits behind at most 35 others (125 in partitions 2, 3, 6 and
+7), as the Twill-RDU interface, section Soft maps, derives. With
+``egr_ready`` high that is 9,216 or 32,256 cycles.
 
 Configuration
 -------------
 
 Configuration writes travel on the report link in order with the reports.
 ``rdu_config`` takes spine writes (address bit 119 set) at the decode stage,
-where ``CHANNEL_ENABLE`` is applied to the reports behind them. Partition
+where ``CHANNEL_ENABLE`` flags the reports behind them. Partition
 writes go to all eight partitions with every partition valid set, and
 ``part_ingress`` applies them at its lookup stage. Each register therefore
 changes at the point where it is used, between the write and the next packet.
@@ -341,7 +350,8 @@ changes at the point where it is used, between the write and the next packet.
 A context keeps the kind, step, ``SENSES`` and ``DELTA`` that were decided
 when its report was handled, so a later write does not change a context that
 is already ready or in a soft sequence. A change of ``AGING_SHIFT`` applies
-from the next tick.
+from the write: the aging counter runs on, so the first tick after the write
+comes 1 to 2^(AGING_SHIFT+4) cycles after it, at the new value.
 
 Reset
 -----
@@ -579,8 +589,10 @@ Clocking
 
 The clock enters at the southwest corner and runs along the south band to the
 spine, up the spine to the block centre, and from there as a balanced tree to
-the eight partition clock pins. The tree uses M6 and M7 at double width and
-spacing. The pins sit at mid-height of each spine-side edge, at one height in
+the eight partition clock pins. The trunk and its branches run on M4 to M7
+at default width and spacing, since the flow sets no non-default rule. The
+tree builder gives its own rule, double width and spacing, to the clock
+port's net and to the root net of each tree that it builds. The pins sit at mid-height of each spine-side edge, at one height in
 every slot. The spine registers and the queue SRAMs tap the same tree, with
 delay that matches them to the mean register arrival of the partitions.
 Both levels build and balance their trees with LVT buffers and then swap
