@@ -67,10 +67,10 @@ $(BUILD)/%/place.stamp: $(BUILD)/%/2_scan.odb $(FLOW_COMMON) flow/scan.tcl flow/
 	$(update_stamp)
 $(BUILD)/%/views.stamp: $(BUILD)/%/3_place.odb flow/common.tcl flow/views.tcl $(SDC_SOURCES) FORCE
 	$(update_stamp)
-$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/clock.tcl flow/scan.tcl flow/%/cts.tcl \
-    flow/place_spares.tcl flow/spares.tcl flow/%/spares.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) $$(FINAL_BLOCK_CLOCK_$$*) FORCE
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/checks.tcl flow/clock.tcl flow/scan.tcl flow/%/cts.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) $$(FINAL_BLOCK_CLOCK_$$*) FORCE
 	$(update_stamp)
-$(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/checks.tcl flow/route_global.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) FORCE
+$(BUILD)/%/grt.stamp: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/checks.tcl flow/route_global.tcl \
+    flow/place_spares.tcl flow/spares.tcl flow/%/spares.tcl $(SDC_SOURCES) $$(SDC_$$*) $$(FINAL_BLOCK_LIBS_$$*) FORCE
 	$(update_stamp)
 $(BUILD)/%/route.stamp: $(BUILD)/%/5_grt.odb $(FLOW_COMMON) flow/route.tcl FORCE
 	$(update_stamp)

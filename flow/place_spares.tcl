@@ -1,7 +1,7 @@
 # SPARES
-# Spare sets go in after the tree and its repair, so that neither the restitch nor the tree builder sees
-# their flops. Each set starts at its centre, and the detailed placer moves the spares alone into free
-# sites nearby.
+# Spare sets go in after the last repair, so that they cover every logic cell, and after the tree, so that
+# neither the restitch nor the tree builder sees their flops. Each set starts at its centre, and the
+# detailed placer moves the spares alone into free sites nearby.
 source $::env(FLOW_DIR)/spares.tcl
 
 set spare_names {}

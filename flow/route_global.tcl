@@ -27,6 +27,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+source $::env(FLOW_DIR)/place_spares.tcl
 global_route -end_incremental -congestion_report_file $results/5_grt_congestion.rpt
 if {[info exists repair_free_inputs]} {
   set_case_analysis 0 [get_ports $repair_free_inputs]

@@ -234,7 +234,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-source $::env(FLOW_DIR)/place_spares.tcl
 check_placement
 global_connect
 check_supplies
