@@ -420,7 +420,8 @@ package rdu_model_pkg;
       report_step = packet[63:58];
       entry = find(channel, die, tag);
       touched = entry;
-      if (!channel_enable[channel]) begin
+      // a disabled channel returns only the reports that match no context
+      if (!channel_enable[channel] && entry == null) begin
         expect_reject(REASON_DISABLED, packet, cycle);
         return OUTCOME_REJECTED;
       end

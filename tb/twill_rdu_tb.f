@@ -9,9 +9,12 @@
 //                              each round, and last a reset between a soft command and its sense
 // reset        R6 R7 R9 P4     reset with sense data in flight, access in the first ready cycle, failure
 //                              reports for reads lost at the reset
-// config       -               RETRY, SOFT, AGING and CHANNEL_ENABLE writes in traffic; last, every field written
+// config       W1              RETRY, SOFT, AGING and CHANNEL_ENABLE writes in traffic; last, every field written
 //                              at once over ready, sensing and waiting contexts, with directed cases for a
-//                              lowered LAST_STEP and MAX_HARD, MAX_HARD 0 and a disabled channel
+//                              lowered LAST_STEP and MAX_HARD, MAX_HARD 0 and disabled channels. On ch3 and
+//                              ch9 the reports of waiting contexts and of a retry picked after the write are
+//                              handled, the slot freed on ch9 takes a new context once the bit is set again,
+//                              and only reports that match no context come back, with reason 10
 // backpressure R4 P5           cmd_ready low while eight contexts turn ready on one channel, then long and
 //                              random cmd_ready stalls on every channel
 // interleave   R3 P2           two soft sequences on every channel fill both map buffers while egress is

@@ -294,6 +294,7 @@ module twill_rdu_tb;
   localparam int ROWS = 7;
   localparam int PARK_DIE = 13;
   localparam int ENABLE_CHANNEL = 9;
+  localparam int RETRY_CHANNEL = 3;       // its hard retries meet a CHANNEL_ENABLE write
   localparam logic [11:0] LIGHT = 12'h010;
   localparam logic [11:0] HEAVY = 12'hfff;
   string row_names [ROWS] = '{"DEFAULT_STEP", "LAST_STEP", "MAX_HARD", "SOFT_WEIGHT", "SENSES, DELTA", "AGING_SHIFT",
@@ -671,8 +672,8 @@ module twill_rdu_tb;
   endtask
 
   // RETURNED REPORTS
-  // A report returned for a disabled channel is sent again once the model has the channel enabled, since
-  // its context keeps waiting for it. A returned first failure is planned again, as it opens a context.
+  // A report returned for a disabled channel is sent again once the model has the channel enabled. A
+  // returned first failure is planned again, as it opens a context.
   task automatic send_returned();
     logic [127:0] kept [$];
     logic [127:0] packet;
@@ -793,7 +794,8 @@ module twill_rdu_tb;
       die = int'(presented_packet[105:102]);
       if (presented_packet[127:126] == KIND_CONFIG)
         config_accepted++;
-      if (outcome == OUTCOME_REJECTED && presented_packet[127] == 1'b0 && !model.channel_enable[channel])
+      if (outcome == OUTCOME_REJECTED && presented_packet[127] == 1'b0 && !model.channel_enable[channel]
+          && touched == null)
         disabled_reports[reject_word(REASON_DISABLED, presented_packet)] = presented_packet;
       if (presented_packet[127] == 1'b0 && case_open.exists(int'(presented_packet[125:110])))
         note_case(int'(presented_packet[125:110]), outcome, touched);
@@ -1606,8 +1608,8 @@ module twill_rdu_tb;
   // Every register field is written in traffic with no wait for a quiet moment. Each write is counted against
   // the state of every context it meets, from the model in the cycle the write is taken on rpt_*, and every
   // pair of register and state in the interface's table must be met at least once. Directed contexts on dies
-  // 8 to 11 of channels 0 to 5 and dies 1 to 8 of channel 9 take the sharp cases, with their reports sent by
-  // the phase. Each case compares the commands that follow its report with those the model gave at the report.
+  // 8 to 11 of channels 0 to 5, dies 5 and 6 of channel 3 and dies 1 to 8 of channel 9 take the sharp cases,
+  // with their reports sent by the phase. Each case compares the commands that follow its report with those the model gave at the report.
   function automatic int state_column(rdu_context entry);
     case (entry.state)
       STATE_READY: return entry.is_soft ? 1 : 0;
@@ -1909,6 +1911,10 @@ module twill_rdu_tb;
     logic [15:0] kept_failure;
     logic [15:0] kept_pass;
     logic [15:0] kept_retry;
+    logic [15:0] retry_waiting;
+    logic [15:0] retry_ready;
+    logic [15:0] retry_disabled;
+    logic [15:0] fill_tag;
     logic [15:0] filler;
     logic [15:0] first_disabled;
     logic [15:0] pass_disabled;
@@ -1916,6 +1922,7 @@ module twill_rdu_tb;
     logic [15:0] parked_hard [2];
     logic [15:0] parked_soft [2];
     logic [15:0] returned [$];
+    int returned_channels [$];
     int returned_dies [$];
     logic [2:0] zone;
     longint start;
@@ -1939,6 +1946,8 @@ module twill_rdu_tb;
         excluded[channel][die] = 1'b1;
     for (int die = 1; die < 9; die++)
       excluded[ENABLE_CHANNEL][die] = 1'b1;
+    excluded[RETRY_CHANNEL][5] = 1'b1;
+    excluded[RETRY_CHANNEL][6] = 1'b1;
 
     // READY OVER EVERY WRITE
     // A hard and a soft context wait on die 13 of ch6 and ch7, held off by die_ready until the last write.
@@ -2106,6 +2115,27 @@ module twill_rdu_tb;
     wait_held(9, kept_pass, "waiting on ch9");
     wait_context(9, 3, kept_retry, STATE_READY, "ready hard retry of ch9");
 
+    // HARD RETRIES OF CH3
+    // Die 5 waits for the report of its first retry, and a retry of die 6 is ready, held off by die_ready.
+    start = cycle;
+    while (channel_busy(RETRY_CHANNEL, 5, 6)) begin
+      if (cycle - start > 12000)
+        fail("config: dies 5 and 6 of ch3 still busy");
+      wait_cycles(1);
+    end
+    hold_die[RETRY_CHANNEL][5] = 1'b1;
+    hold_die[RETRY_CHANNEL][6] = 1'b1;
+    open_case(3, 5, 3'd0, LIGHT, 1'b0, "first failure of a hard retry of ch3", retry_waiting);
+    open_case(3, 6, 3'd0, LIGHT, 1'b0, "first failure of a hard retry of ch3", retry_ready);
+    wait_held(3, retry_waiting, "first command of ch3 die 5");
+    answer_case(KIND_FAILURE, 3, retry_waiting, LIGHT, 1'b0, "hard retry of ch3 die 5");
+    wait_held(3, retry_ready, "first command of ch3 die 6");
+    gate_die[RETRY_CHANNEL][6] = 1'b1;
+    wait_cycles(4);
+    answer_case(KIND_FAILURE, 3, retry_ready, LIGHT, 1'b0, "ready hard retry when ch3 is disabled");
+    wait_held(3, retry_waiting, "hard retry of ch3 die 5");
+    wait_context(3, 6, retry_ready, STATE_READY, "ready hard retry of ch3");
+
     // The second sequence starts while the first one senses its last page, so that it is still sensing when
     // the bit is cleared. Egress stops once the first map is complete, which keeps that map in its buffer.
     // Where the first sequence has already finished, another one is opened on the same die.
@@ -2128,49 +2158,60 @@ module twill_rdu_tb;
     wait_context(9, 4, map_leaving, STATE_MAP, "map of ch9");
     egr_ready_mode = 2;
 
-    // CHANNEL_ENABLE CLEARED FOR CH9
-    write_now(ADDRESS_CHANNEL_ENABLE, 32'h0000_fdff);
+    // CHANNEL_ENABLE CLEARED FOR CH3 AND CH9
+    // Reports that match an open context are handled as usual, and the others are returned with reason 10.
+    write_now(ADDRESS_CHANNEL_ENABLE, 32'h0000_fdf7);
     egr_ready_mode = 0;
     entry = model.find(4'd9, 4'd4, map_leaving);
     require(entry != null && entry.state == STATE_MAP, "a map of ch9 in its buffer at the write");
-    answer_case(KIND_FAILURE, 9, kept_failure, LIGHT, 1'b1, "failure while ch9 is disabled");
-    answer_case(KIND_PASS, 9, kept_pass, LIGHT, 1'b1, "pass while ch9 is disabled");
+    answer_case(KIND_FAILURE, 9, kept_failure, LIGHT, 1'b0, "failure of a waiting context while ch9 is disabled");
+    answer_case(KIND_PASS, 9, kept_pass, LIGHT, 1'b0, "pass of a waiting context while ch9 is disabled");
     open_case(9, 7, 3'd0, LIGHT, 1'b1, "first failure while ch9 is disabled", first_disabled);
     pass_disabled = new_tag();
     send_case(KIND_PASS, pass_disabled, 9, 8, 14'h0, 12'h0, 12'h001, 6'd9, 1'b1,
               "pass with no context while ch9 is disabled");
+    answer_case(KIND_PASS, 3, retry_waiting, LIGHT, 1'b0, "pass of a waiting hard retry while ch3 is disabled");
+    open_case(3, 5, 3'd0, LIGHT, 1'b1, "first failure of a new tag while ch3 is disabled", retry_disabled);
     gate_die[ENABLE_CHANNEL][3] = 1'b0;
+    gate_die[RETRY_CHANNEL][6] = 1'b0;
+    wait_held(3, retry_ready, "hard retry of ch3 picked after the write");
+    require(!model.channel_enable[RETRY_CHANNEL], "ch3 still disabled at the pick of its ready retry");
+    answer_case(KIND_PASS, 3, retry_ready, LIGHT, 1'b0, "pass of a hard retry picked while ch3 is disabled");
 
-    // Every report of ch9 comes back, the kept contexts stay, and the soft sequences run on.
-    stage = "ch9 disabled";
-    returned = '{kept_failure, kept_pass, kept_retry, first_disabled, pass_disabled};
-    returned_dies = '{1, 2, 3, 7, 8};
+    // Only the reports that match no context come back, and the soft sequences run on.
+    stage = "ch3 and ch9 disabled";
+    returned = '{first_disabled, pass_disabled, retry_disabled};
+    returned_channels = '{ENABLE_CHANNEL, ENABLE_CHANNEL, RETRY_CHANNEL};
+    returned_dies = '{7, 8, 5};
     start = cycle;
     foreach (returned[index])
       while (!returned_tags.exists(int'(returned[index]))) begin
         if (cycle - start > 12000)
-          fail($sformatf("config: the report of ch9 tag %h was never returned", returned[index]));
+          fail($sformatf("config: the report of ch%0d tag %h was never returned", returned_channels[index],
+                         returned[index]));
         wait_cycles(1);
       end
     wait_closed(9, 4, map_leaving, "map leaving while ch9 is disabled");
+    wait_closed(9, 2, kept_pass, "pass of ch9 die 2 while disabled");
+    wait_closed(3, 5, retry_waiting, "pass of ch3 die 5 while disabled");
+    wait_closed(3, 6, retry_ready, "pass of ch3 die 6 while disabled");
     entry = model.find(4'd9, 4'd1, kept_failure);
-    require(entry != null && entry.state == STATE_WAITING, "ch9 failure context kept");
-    entry = model.find(4'd9, 4'd2, kept_pass);
-    require(entry != null && entry.state == STATE_WAITING, "ch9 pass context kept");
-    entry = model.find(4'd9, 4'd3, kept_retry);
-    require(entry != null && entry.state == STATE_WAITING, "ch9 retry context kept");
-    require(model.live[ENABLE_CHANNEL][2] == model.contexts_per_die, "die 2 of ch9 full of kept contexts");
+    require(entry != null && entry.hard_count == 1, "ch9 failure context retried");
+    require(model.live[ENABLE_CHANNEL][2] == model.contexts_per_die - 1, "a slot of die 2 of ch9 freed by its pass");
+    require(model.live[RETRY_CHANNEL][5] == 0, "the slot of ch3 die 5 freed by its pass");
 
     // CHANNEL_ENABLE SET AGAIN
-    // A first failure to the full die goes right behind the write and ahead of the reports sent again, so it
-    // is rejected only if the disabled pass left its context in place.
+    // The slot freed on die 2 of ch9 takes one first failure more, and the next one is rejected.
     foreach (returned[index])
-      expect_case(returned[index], ENABLE_CHANNEL, returned_dies[index], 1'b0, "report of ch9 sent again");
+      expect_case(returned[index], returned_channels[index], returned_dies[index], 1'b0, "report sent again");
+    fill_tag = new_tag();
     full_tag = new_tag();
-    planned[ENABLE_CHANNEL][2]++;
-    expect_case(full_tag, ENABLE_CHANNEL, 2, 1'b1, "first failure to die 2 of ch9, full of kept contexts");
+    planned[ENABLE_CHANNEL][2] += 2;
+    expect_case(fill_tag, ENABLE_CHANNEL, 2, 1'b0, "first failure to the slot of die 2 of ch9 freed while disabled");
+    expect_case(full_tag, ENABLE_CHANNEL, 2, 1'b1, "first failure to die 2 of ch9, full again");
     write_now(ADDRESS_CHANNEL_ENABLE, 32'h0000_ffff,
-              report_packet(KIND_FAILURE, full_tag, 4'(ENABLE_CHANNEL), 4'd2, 14'h0123, 12'h045, LIGHT, 6'd0));
+              report_packet(KIND_FAILURE, fill_tag, 4'(ENABLE_CHANNEL), 4'd2, 14'h0123, 12'h045, LIGHT, 6'd0));
+    link_push(report_packet(KIND_FAILURE, full_tag, 4'(ENABLE_CHANNEL), 4'd2, 14'h0124, 12'h046, LIGHT, 6'd0), cycle);
 
     writes_done = cycle;
     for (int channel = 6; channel < 8; channel++)
