@@ -307,7 +307,7 @@ package rdu_model_pkg;
 
     // SCHEDULING RULES
     // A soft context that was ready while both buffers of its channel were taken may hold the next free
-    // buffer, which blocks hard picks of its die and soft picks of the others.
+    // buffer, which blocks hard picks of its die and, while hold_masks gives so, soft picks of the others.
     function bit hold_possible(int channel, longint cycle, longint margin);
       longint last_full;
       last_full = (soft_busy[channel] >= 2) ? cycle : full_until[channel];
@@ -319,6 +319,13 @@ package rdu_model_pkg;
               && die_contexts[channel][die][index].ready_cycle <= last_full + margin)
             return 1'b1;
       return 1'b0;
+    endfunction
+
+    // A hold keeps the other dies' soft heads off only while its die could take the buffer, that is while
+    // the die is reserved or die_ready was high at the last sample. The sample is one cycle old, as the
+    // scheduler's registered copy is.
+    function bit hold_masks(int channel, int held_die, longint cycle);
+      return owner[channel][held_die] != null || high_cycle[channel][held_die] >= cycle - 1;
     endfunction
 
     // The aged-soft hold goes to the first die in round-robin order after the last pick before the hold's

@@ -31,7 +31,9 @@
 //                              a hard one and die 10 with an aged soft context, where alike trials from a
 //                              reset find the last die_ready release of die 3 that still lets its hard pick
 //                              out as the hold forms, and at that release the first free buffer must go to
-//                              the die that the model gives the hold
+//                              the die that the model gives the hold. Then, on one channel of each partition,
+//                              die 3 is held while die_ready keeps it busy with other work, die 7 must take
+//                              the first buffer that frees, and die 3 the next one ahead of its hard head
 // retry_table  -               LAST_STEP written as 10 below stored shift-history entries: a walk from
 //                              step 8, light and heavy first failures from an entry of 20 and one from
 //                              DEFAULT_STEP 30, each going soft at LAST_STEP on its first failure at or

@@ -2692,6 +2692,7 @@ module twill_rdu_tb;
     end
     aged_phase(aged_die, older_hard);
     run_aged_hold();
+    run_busy_hold();
   endtask
 
   task automatic aged_phase(int aged_die [CHANNELS], int older_hard [CHANNELS]);
@@ -3025,6 +3026,151 @@ module twill_rdu_tb;
     hold_reset();
     for (int channel = 0; channel < CHANNELS; channel++)
       gate_die[channel][HOLD_AGED] = 1'b0;
+  endtask
+
+  // HOLD OF A BUSY DIE
+  // Both map buffers of a channel hold finished maps while egr_ready is low. Die 3, kept low on die_ready by
+  // work of another host, has an aged soft context behind an older hard one, so its hold forms, and a soft
+  // context of die 7 follows. The model gives whether the hold keeps die 7 off when the first buffer frees.
+  // Then die 3 returns and must take the next free buffer with its soft context, ahead of its hard one. A
+  // reset ends the phase, which drops the senses of both sequences. One channel of each partition is used.
+  localparam int BUSY_HELD = 3;
+  localparam int BUSY_OTHER = 7;
+  localparam int BUSY_PICK_LIMIT = 48;    // cycles from a free buffer to the first command of the pick
+
+  task automatic run_busy_hold();
+    int channel;
+    logic [15:0] holder_tags [CHANNELS][2];
+    logic [15:0] hard_tags [CHANNELS];
+    logic [15:0] held_tags [CHANNELS];
+    logic [15:0] other_tags [CHANNELS];
+    longint freed [CHANNELS];
+    bit must_pick [CHANNELS];
+    bit done [CHANNELS];
+    int remaining;
+    longint phase_start;
+    longint start;
+    rdu_context entry;
+    stage = "busy hold";
+    phase_start = cycle;
+    all_channels(100, 100);
+    egr_ready_mode = 2;
+    pass_percent = 100;
+    decoder_delay = 10;
+    soft_fail_percent = 0;
+    write_config(ADDRESS_AGING, 32'd0);
+    write_config(ADDRESS_SOFT, soft_value(4'd8, 12'h800, 3'd3, 3'd2));
+
+    // finished maps in both buffers
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      channel = 2 * partition + partition % 2;
+      first_failure(channel, 14, 1'b1, holder_tags[channel][0]);
+      first_failure(channel, 15, 1'b1, holder_tags[channel][1]);
+    end
+    start = cycle;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      channel = 2 * partition + partition % 2;
+      for (int buffer = 0; buffer < 2; buffer++)
+        do begin
+          if (cycle - start > 8000)
+            fail($sformatf("busy hold: ch%0d map of die %0d not finished", channel, 14 + buffer));
+          entry = model.find(4'(channel), 4'(14 + buffer), holder_tags[channel][buffer]);
+          wait_cycles(1);
+        end while (entry == null || entry.state != STATE_MAP);
+    end
+
+    // die 3 busy, with a hard and an aged soft context
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      gate_die[2 * partition + partition % 2][BUSY_HELD] = 1'b1;
+    wait_cycles(4);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      channel = 2 * partition + partition % 2;
+      first_failure(channel, BUSY_HELD, 1'b0, hard_tags[channel]);
+      first_failure(channel, BUSY_HELD, 1'b1, held_tags[channel]);
+      watch_tag(held_tags[channel]);
+    end
+    while (watch_accept[int'(held_tags[CHANNELS - 1])] < 0)
+      wait_cycles(1);
+    wait_cycles(100);
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      channel = 2 * partition + partition % 2;
+      first_failure(channel, BUSY_OTHER, 1'b1, other_tags[channel]);
+      watch_tag(other_tags[channel]);
+    end
+    while (watch_accept[int'(other_tags[CHANNELS - 1])] < 0)
+      wait_cycles(1);
+    wait_cycles(16);
+
+    // the first buffer frees while die 3 is busy
+    egr_ready_mode = 1;
+    start = cycle;
+    remaining = PARTITIONS;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      channel = 2 * partition + partition % 2;
+      freed[channel] = -1;
+      done[channel] = 1'b0;
+    end
+    while (remaining > 0) begin
+      if (cycle - start > 12000)
+        fail("busy hold: maps of the buffers never left");
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        channel = 2 * partition + partition % 2;
+        if (done[channel])
+          continue;
+        if (freed[channel] < 0 && map_ends_channel[channel] > start) begin
+          freed[channel] = cycle;
+          must_pick[channel] = !model.hold_masks(channel, BUSY_HELD, cycle);
+        end
+        if (watch_command.exists(int'(other_tags[channel]))) begin
+          if (freed[channel] >= 0 && !must_pick[channel])
+            fail($sformatf("busy hold: ch%0d die %0d took a buffer while the hold of die %0d could take it",
+                           channel, BUSY_OTHER, BUSY_HELD));
+          done[channel] = 1'b1;
+          remaining--;
+        end else if (freed[channel] >= 0 && must_pick[channel] && cycle - freed[channel] > BUSY_PICK_LIMIT) begin
+          fail($sformatf("busy hold: ch%0d die %0d tag %h not picked %0d cycles after a map buffer freed, while held die %0d is busy",
+                         channel, BUSY_OTHER, other_tags[channel], BUSY_PICK_LIMIT, BUSY_HELD));
+        end
+      end
+      wait_cycles(1);
+    end
+
+    // die 3 back, to the next free buffer ahead of its hard context
+    for (int partition = 0; partition < PARTITIONS; partition++)
+      gate_die[2 * partition + partition % 2][BUSY_HELD] = 1'b0;
+    start = cycle;
+    remaining = PARTITIONS;
+    for (int partition = 0; partition < PARTITIONS; partition++) begin
+      channel = 2 * partition + partition % 2;
+      done[channel] = 1'b0;
+      freed[channel] = -1;
+    end
+    while (remaining > 0) begin
+      for (int partition = 0; partition < PARTITIONS; partition++) begin
+        channel = 2 * partition + partition % 2;
+        if (done[channel])
+          continue;
+        if (last_hard_command[channel][BUSY_HELD] > phase_start)
+          fail($sformatf("busy hold: ch%0d die %0d took a hard pick ahead of its held soft context", channel,
+                         BUSY_HELD));
+        if (freed[channel] < 0 && model.find(4'(channel), 4'd14, holder_tags[channel][0]) == null
+            && model.find(4'(channel), 4'd15, holder_tags[channel][1]) == null)
+          freed[channel] = cycle > start ? cycle : start;
+        if (watch_command.exists(int'(held_tags[channel]))) begin
+          done[channel] = 1'b1;
+          remaining--;
+        end else if (freed[channel] >= 0 && cycle - freed[channel] > BUSY_PICK_LIMIT) begin
+          fail($sformatf("busy hold: ch%0d die %0d tag %h not picked %0d cycles after die_ready rose with a buffer free",
+                         channel, BUSY_HELD, held_tags[channel], BUSY_PICK_LIMIT));
+        end
+      end
+      if (cycle - start > 12000)
+        fail("busy hold: die 3 never took a buffer");
+      wait_cycles(1);
+    end
+    $display("busy hold: die %0d picked while die %0d was busy, then die %0d took the next buffer, by cycle %0d",
+             BUSY_OTHER, BUSY_HELD, BUSY_HELD, cycle);
+    hold_reset();
   endtask
 
   // MAIN

@@ -276,7 +276,9 @@ begin
   if !has_ready(d, soft) then return false; end;
   if soft then
     if free_buffer() = BUFFERS then return false; end;
-    if hold_active & hold_die != d then return false; end;
+    if hold_active & hold_die != d & (die_ready[hold_die] | res[hold_die].state != R_FREE) then
+      return false;
+    end;
   else
     if hold_active & hold_die = d then return false; end;
   end;
