@@ -157,8 +157,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 
 # SIGN-OFF
 # make signoff builds both levels from synthesis to GDS and final views, runs the sign-off command on each
-# level, the partition first since the top reads its report, then the project's own checks on the final
-# layouts. Each step runs even when one before it fails, and the target fails if any did.
+# level with the release bars, the partition first since the top reads its report, then the project's own
+# checks on the final layouts. Each step runs even when one before it fails, and the target fails if any did.
 OWN_CHECKS := check-scan check-four-state check-vt check-clock check-flat check-spares check-hold-mutant
 SIGNOFF_CORES ?= 8
 FINAL_CHECKS = CHECK_STAGE=final CHECK_BUILD=$(BUILD)/checks_final PARTITION_LEF=$(BUILD)/rdu_part/views/rdu_part.lef \
@@ -167,7 +167,7 @@ RELEASE := gds-rdu_part final-views-rdu_part gds-twill_rdu final-views-twill_rdu
 
 signoff: $(RELEASE)
 	@status=0; \
-	for config in signoff/rdu_part.toml signoff/twill_rdu.toml; do signoff run $$config -j $(SIGNOFF_CORES) || status=1; done; \
+	for config in signoff/rdu_part.toml signoff/twill_rdu.toml; do signoff run $$config --release -j $(SIGNOFF_CORES) || status=1; done; \
 	rm -rf $(BUILD)/final_timing; \
 	$(MAKE) --no-print-directory timing-inputs $(FINAL_CHECKS) > /dev/null || status=1; \
 	for check in $(OWN_CHECKS); do \

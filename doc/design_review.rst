@@ -385,22 +385,51 @@ hard pick of the held die falls in the cycle in which the hold forms.
        Upstream that takes a channel out of service this way loses those
        slots of its dies. Other channels are not affected.
      - moderate
-     - Not fixed in release 1.3, because the fix needs more than metal and
-       the spares in reach. The interface states the rule as built and asks
-       upstream to clear a bit only once it counts no open context of the
-       channel. The fix designed for it: the spine forwards a report of a
-       disabled channel with a flag in reserved bit 57 of the broadcast
-       instead of rejecting it, and the partition rejects it with reason
-       ``10`` only where it would open a context, so a report that matches a
-       context is handled as usual. Synthesized against release 1.2's routed
-       partition, that change moves the inputs of 838 registers and 128
-       clock gates: the slot state, aging class, order and soft kind of every
-       slot of all 32 dies and every slot tag's clock gate among them, since
-       synthesis decodes the allocation into each die's slot logic and leaves
-       no single net to gate (``runs/register_writes.rst``). A metal-only
-       fix would need new gates in the slot logic of every die, against 73
-       spare sets of 12 logic cells, each within 20 um of the cells it
-       serves. It was not attempted.
-     - Run ``config``, phase "writes that meet open contexts": the channel's
-       reports are rejected with reason ``10`` while the bit is clear, and
-       the contexts close once it is set and the reports are sent again.
+     - Fixed in release 1.4, which lays both levels out again, since the fix
+       moves the inputs of 838 registers and 128 clock gates of the
+       partition's slot logic, beyond metal and the spares in reach
+       (``runs/register_writes.rst``). The spine no longer rejects a report
+       of a disabled channel. It passes the report to its partition with a
+       flag in reserved bit 57 of the broadcast, and the partition returns it
+       with reason ``10`` only where it matches no open context of its die,
+       so a report that matches a context is handled as usual.
+     - Run ``config``, phase "writes that meet open contexts", on channels 3
+       and 9: the reports of waiting contexts and of a retry picked after the
+       write are handled while the bit is clear, the freed slot takes a new
+       context once it is set again, and only reports that match no context
+       return, with reason ``10``. On release 1.3's RTL the run fails on the
+       reject of a channel 9 report that matches a waiting context.
+
+Release 1.4
+-----------
+
+Release 1.4 fixes W1 and one more fault of the aged-soft hold, both in the
+RTL, and lays out both levels again from the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - W2
+     - The aged-soft hold of a channel forms for a die whose ``die_ready`` is
+       held low by other work, such as a program or an erase of hundreds of
+       thousands of cycles. While it stands, no other die of the channel takes
+       a soft pick, so both map buffers stay idle and every soft read of the
+       channel waits for that die, however long it stays busy.
+     - serious
+     - Fixed in release 1.4. The hold keeps the other dies' soft heads off
+       only while the held die could take the buffer, that is while its
+       registered ``die_ready`` is high or the block reserves it. While the
+       die is busy with other work, other soft heads take free buffers as
+       usual, and the hold stays for the next one. The held die still takes
+       no hard pick before its aged soft head, so C3 stays fixed.
+     - Run ``aging``, last phase ("busy hold"), on one channel of each
+       partition: die 7 must take the first buffer that frees while the held
+       die 3 is busy, and die 3 the next one, ahead of its hard head, once
+       its ``die_ready`` rises. On release 1.3's RTL die 7 is not picked
+       within the 48 cycles that the reference model allows.
