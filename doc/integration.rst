@@ -9,69 +9,45 @@ Twill-RDU interface, and the port and clock budgets are derived in Timing
 budgets. These notes give what the chip needs to place, feed, clock, test
 and time the block.
 
-Release 1.3 keeps the layouts, netlists and views of release 1.2 unchanged.
-It changes the interface, the reference model and the testbench only, and
-its RTL equals release 1.2's (``make eco13-rtl-diff``). Every figure below
-therefore stands for release 1.3, and its own sign-off runs are listed in
-the table. Release 1.3 is not signed off at the top (see the README).
-
-Release 1.2 is an ECO on release 1.1: run part-eco12 changes the egress
-logic of run part-eco and adds spare cells, and run top-eco12 adds spare
-cells to the top of run top-leaf, with part-eco12 in its slots. Pins,
-outline, clock tree and placement of both levels are release 1.1's (run
-record ECO of release 1.2). Release 1.1 put run part-eco, an ECO of run
-part-leaf, into top-leaf in the same way. Figures are given from the run that
-last moved them: release 1.2 moves setup by 0.2 ps at most and hold by less
-than 0.1 ps, the spine's clock means by 0.1 ps, and nothing else in these
-notes, so the tables of release 1.1 (part-eco, from a clean clone of commit
-f9caa3f) stand where they name no release 1.2 run. The other figures are those
-of part-leaf and top-leaf, from one ``make signoff`` in a clean clone of
-commit 744e9f5. The hand-off views and flat timing come from ``make
-handoff`` in the release run of 1.2 (run record Release 1.2). Each table
-names its run. SS is 0.63 V and 100 C, TT 0.70 V and 25 C, and FF 0.77 V and
-0 C.
+The figures below are those of release 1.4's layouts, run part-1.4 of the
+partition and run top-1.4 of the top with part-1.4 in its eight slots. Both
+were laid out from synthesis, and the flow placed their spare sets in the
+global-route stage. The project's checks on the final layouts and ``make
+handoff`` ran on the same files. Each table names the run, and the check or
+report that gave its figures. SS is 0.63 V and 100 C, TT 0.70 V and 25 C,
+and FF 0.77 V and 0 C.
 
 .. list-table:: Runs behind the figures
    :header-rows: 1
 
    * - run
      - level
-     - layout built by ``make`` from the files of
-     - whole sign-off run
+     - layout
+     - sign-off runs on it
      - verdict
-   * - part-leaf
+   * - part-1.4
      - ``rdu_part``
-     - commit 0f31003 (744e9f5 changes no input of the layout)
-     - ``make signoff``, clean clone of commit 744e9f5
-     - SIGNOFF PASS
-   * - top-leaf
+     - release 1.4, from synthesis, 68 spare sets
+     - physical, timing, power and drop checks in one run, and the bench,
+       coverage, mutant, gate simulation and goal checks in another
+     - 21 checks passed, none failed; the function run had not ended when
+       these notes were written
+   * - top-1.4
      - ``twill_rdu``
-     - commit 0f31003 (744e9f5 changes no input of the layout)
-     - ``make signoff``, clean clone of commit 744e9f5
-     - SIGNOFF PASS
-   * - part-eco
-     - ``rdu_part``
-     - commit f9caa3f, the ECO on part-leaf
-     - ``make signoff``, clean clone of commit f9caa3f
-     - SIGNOFF PASS (``rdu_part-eco``, and ``twill_rdu-eco`` for top-leaf
-       with part-eco)
-   * - part-eco12, top-eco12
-     - ``rdu_part``, ``twill_rdu``
-     - commit 56fb6a6, the ECO on part-eco and top-leaf
-     - ``make signoff``, clean clone of commit 56fb6a6
-     - SIGNOFF PASS (``rdu_part-eco12``, ``twill_rdu-eco12``)
-   * - part-eco12, top-eco12 (release 1.3)
-     - ``rdu_part``, ``twill_rdu``
-     - as above
-     - ``make signoff``, clean clone of commit c935478
-     - SIGNOFF PASS for ``rdu_part-eco13``; the runs of
-       ``twill_rdu-eco13`` and under ``--release`` had not ended when
-       release 1.3 was handed in
+     - release 1.4, from synthesis with part-1.4 in its slots, 51 spare sets
+     - physical and timing checks in one run, power and drop in a second, and
+       the function checks in a third
+     - 19 and 2 checks passed, none failed; the function run had passed
+       its lock, design and bench checks and not ended when these notes
+       were written
+
+Each of these runs covers part of the checks and reports PARTIAL, so the
+table gives no whole sign-off verdict.
 
 Placement
 ---------
 
-.. list-table:: Outline and layers (run top-leaf)
+.. list-table:: Outline and layers (DEF and LEF of run top-1.4)
    :header-rows: 1
 
    * - item
@@ -110,7 +86,7 @@ configuration enter on the north edge and maps leave on the south edge, both
 within the width of the spine. Pin shapes are in the LEF of the block, and
 the positions below are pin centres.
 
-.. list-table:: Pins by edge (DEF of run top-leaf)
+.. list-table:: Pins by edge (DEF of run top-1.4)
    :header-rows: 1
 
    * - edge
@@ -136,7 +112,7 @@ the positions below are pin centres.
    * - north
      - ``rpt_*``
      - M5 and M7
-     - x 195.852 to 206.124
+     - x 194.832 to 203.724
      - 159
    * - north
      - ``scan_in`` and ``scan_out`` of chains 4 to 7, 40 to 71 and 104 to 135
@@ -146,17 +122,17 @@ the positions below are pin centres.
    * - south
      - ``egr_*``
      - M5 and M7
-     - x 194.448 to 208.528
+     - x 194.320 to 209.424
      - 156
    * - south
      - ``rst_n``
      - M7
-     - x 198.800
+     - x 196.368
      - 1
    * - south
      - ``scan_en``
-     - M5
-     - x 199.884
+     - M7
+     - x 198.800
      - 1
    * - south
      - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 39 and 72 to 103
@@ -169,7 +145,7 @@ from the south. Channel N and channel N + 8 stand at the same height. Each
 channel has 116 pins (64 of ``cmd_data``, 32 of ``sense_data``, 16 of
 ``die_ready`` and four single pins).
 
-.. list-table:: Channel pins (DEF of run top-leaf)
+.. list-table:: Channel pins (DEF of run top-1.4)
    :header-rows: 1
 
    * - channels, west and east
@@ -182,52 +158,52 @@ channel has 116 pins (64 of ``cmd_data``, 32 of ``sense_data``, 16 of
      - ``u_part0``, ``u_part4``
      - 11.024
      - 64.912
-     - 65
-     - 51
+     - 68
+     - 48
    * - 1 and 9
      - ``u_part0``, ``u_part4``
-     - 79.212
-     - 118.928
-     - 69
-     - 47
+     - 80.460
+     - 113.004
+     - 70
+     - 46
    * - 2 and 10
      - ``u_part1``, ``u_part5``
      - 131.024
      - 184.912
-     - 65
-     - 51
+     - 68
+     - 48
    * - 3 and 11
      - ``u_part1``, ``u_part5``
-     - 199.212
-     - 238.928
-     - 69
-     - 47
+     - 200.460
+     - 233.004
+     - 70
+     - 46
    * - 4 and 12
      - ``u_part2``, ``u_part6``
      - 251.024
      - 304.912
-     - 65
-     - 51
+     - 68
+     - 48
    * - 5 and 13
      - ``u_part2``, ``u_part6``
-     - 319.212
-     - 358.928
-     - 69
-     - 47
+     - 320.460
+     - 353.004
+     - 70
+     - 46
    * - 6 and 14
      - ``u_part3``, ``u_part7``
      - 371.024
      - 424.912
-     - 65
-     - 51
+     - 68
+     - 48
    * - 7 and 15
      - ``u_part3``, ``u_part7``
-     - 439.212
-     - 478.928
-     - 69
-     - 47
+     - 440.460
+     - 473.004
+     - 70
+     - 46
 
-.. list-table:: Pin shapes (DEF of run top-leaf)
+.. list-table:: Pin shapes (DEF of run top-1.4)
    :header-rows: 1
 
    * - layer
@@ -237,19 +213,27 @@ channel has 116 pins (64 of ``cmd_data``, 32 of ``sense_data``, 16 of
    * - M4
      - west and east
      - 0.084 x 0.024
-     - 1072
+     - 1104
    * - M6
      - west and east
      - 0.069 x 0.032 (``clk`` 0.070 x 0.032)
-     - 785
+     - 753
    * - M5
      - north and south
      - 0.024 x 0.084
-     - 336
+     - 337
    * - M7
      - north and south
      - 0.032 x 0.069
-     - 253
+     - 252
+
+The pins do not stand where they stood in the layouts of releases 1.0 to
+1.3. The floorplan of each level places most of its pins from the
+synthesized netlist, and the channel ports of the top follow the pins of the
+partition, so a new synthesis moves them. The even channels kept their span
+and the odd channels moved inside theirs, the north and south groups and
+``rst_n`` moved along the edge, and ``scan_en`` moved from M5 to M7. ``clk``,
+the span and edges of the scan ports and the supply pins are unchanged.
 
 Supply
 ------
@@ -261,7 +245,7 @@ the vertical axis of the block. The whole grid east of the spine is the
 mirror image of the grid west of it (run record Top supply at the
 partitions' budget).
 
-.. list-table:: Supply pins (LEF and DEF of run top-leaf)
+.. list-table:: Supply pins (LEF and DEF of run top-1.4)
    :header-rows: 1
 
    * - net
@@ -292,7 +276,7 @@ of the block, centred on the outline, and writes the feed points into the
 ``[power]`` table of ``signoff/twill_rdu.toml``. The real bump map of the
 chip will differ, and the drop must then be analysed again.
 
-.. list-table:: Assumed bump sites (bump points of run top-leaf)
+.. list-table:: Assumed bump sites (sign-off configuration, on the straps of run top-1.4)
    :header-rows: 1
 
    * - item
@@ -346,30 +330,30 @@ totals err on the safe side.
      - 20.3
      - sum of the two rows above
    * - partition logic, measured
-     - 5.75
-     - 8.2
-     - run part-leaf, sign-off
+     - 5.51
+     - 7.9
+     - run part-1.4, sign-off: its total less its SRAMs
    * - partition as the sign-off command counts it
-     - 30.68
-     - 43.8
-     - run part-leaf, sign-off
+     - 30.44
+     - 43.5
+     - run part-1.4, sign-off
    * - spine logic, port buffers and edge strips, measured
-     - 6.29
-     - 9.0
-     - run top-leaf, sign-off: its total less its macros
+     - 6.22
+     - 8.9
+     - run top-1.4, sign-off: its total less its macros
    * - spine SRAMs, two at the specification's figures
      - 1.6
      - 2.3
      - specification
    * - block, partitions at their budget and SRAMs at the specification's
        figures
-     - 121.5
-     - 173.6
+     - 121.4
+     - 173.5
      - 8 partition budgets, spine logic and spine SRAMs
    * - block as the sign-off command counts it
-     - 126.6
-     - 180.8
-     - run top-leaf, sign-off
+     - 126.5
+     - 180.7
+     - run top-1.4, sign-off
 
 Static drop
 ~~~~~~~~~~~
@@ -390,17 +374,17 @@ sources.
      - ``VSS``
      - source
    * - partition
-     - 30.68 mW, as the sign-off command counts it
+     - 30.44 mW, as the sign-off command counts it
      - 1.5%
-     - 0.52% (3.67 mV, at the context store SRAM)
+     - 0.53% (3.67 mV, at the context store SRAM)
      - 0.59% (4.10 mV, at the context store SRAM)
-     - run part-leaf, sign-off
+     - run part-1.4, sign-off
    * - top
      - each partition at its 14.2 mW budget
      - 1.5%
      - 1.26% (8.82 mV, ``u_part3``)
-     - 1.32% (9.27 mV, ``u_part5``)
-     - run top-leaf, sign-off
+     - 1.32% (9.26 mV, ``u_part5``)
+     - run top-1.4, sign-off
    * - sum of the two levels
      -
      - 3%
@@ -442,56 +426,56 @@ tree builder of the chip the insertion to balance against.
      - limit
      - source
    * - balancing point, mean arrival at the registers of the top
-     - 444.4 ps
-     - 311.5 ps
+     - 428.1 ps
+     - 297.1 ps
      -
-     - run top-leaf, sign-off
+     - run top-1.4, sign-off
    * - worst top port register about that mean
-     - 14.0 ps
+     - 12.1 ps
      - 13.4 ps
      - 55.55 ps
-     - run top-leaf, sign-off
+     - run top-1.4, sign-off
    * - mean arrival at a partition's registers, from its clock pin
-     - 176.4 ps
-     - 117.9 ps
+     - 167.8 ps
+     - 107.7 ps
      -
-     - run part-leaf, sign-off
+     - run part-1.4, sign-off
    * - worst partition port register about that mean
-     - 15.1 ps
-     - 12.3 ps
+     - 13.3 ps
+     - 12.8 ps
      - 55.55 ps
-     - run part-leaf, sign-off
+     - run part-1.4, sign-off
    * - clock tree path of the timing views, shortest and longest, at 0 ps
        transition on ``clk``
-     - 397.8 and 456.2 ps
-     - 286.3 and 336.4 ps
+     - 389.9 and 446.2 ps
+     - 275.3 and 327.8 ps
      -
-     - views of run top-leaf
+     - views of run top-1.4
    * - insertion to the latest flop or SRAM, flat, late derate
-     - 490.5 ps (a spine register)
-     - 357.3 ps (a register of ``u_part2``)
+     - 478.8 ps (a register of ``u_part1``)
+     - 348.5 ps (an SRAM of ``u_part1``)
      - 595 ps at SS
-     - clock check on runs part-leaf and top-leaf
+     - clock check on runs part-1.4 and top-1.4
    * - earliest flop or SRAM, flat, late derate
-     - 446.9 ps (``u_part4``)
-     - 317.6 ps (a spine register)
+     - 441.2 ps (``u_part6``)
+     - 303.9 ps (a spine register)
      -
-     - clock check on runs part-leaf and top-leaf
+     - clock check on runs part-1.4 and top-1.4
    * - skew across both levels, flat
-     - 43.5 ps
-     - 39.7 ps
+     - 37.6 ps
+     - 44.6 ps
      - 100 ps at SS
-     - clock check on runs part-eco and top-leaf
+     - clock check on runs part-1.4 and top-1.4
    * - ``clk`` pin capacitance
      - 2.92 fF
      - 3.41 fF
      -
-     - views of run top-leaf
+     - views of run top-1.4
 
-The flat clock check runs at SS within ``make signoff``, where the limits
-hold. The FF column comes from the same check run once more with
-``CLOCK_CORNER=fast`` on the same netlists and parasitics (both with the
-late derate).
+The flat clock check of ``make checks`` on the final layouts runs at SS,
+where the limits hold. The FF column comes from the check's script run once
+more at FF, as ``make check-clock CLOCK_CORNER=fast`` runs it, on the same
+netlists and parasitics (both with the late derate).
 
 Scan
 ----
@@ -506,7 +490,7 @@ crosses a level, and the flow repairs hold on the chains at each level. The
 clock gates take ``scan_en`` as their test enable and pass the clock to all
 flops in shift.
 
-.. list-table:: Scan (scan check on runs part-leaf and top-leaf)
+.. list-table:: Scan (scan check on runs part-1.4 and top-1.4)
    :header-rows: 1
 
    * - item
@@ -523,7 +507,7 @@ flops in shift.
    * - partition chains
      - 399 to 400 flops
    * - scan flops in all
-     - 56,358
+     - 56,364
    * - shift clock
      - ``clk`` at 10 ns (100 MHz), with ``scan_en`` held high
    * - shift simulation of all chains, final netlists
@@ -547,25 +531,26 @@ period to bring it to the pin.
      - 5.0 and 0 ns
      - constraints of the top
    * - setup slack, partitions by their views
-     - +2.366 ns, into ``u_part5``
-     - run top-leaf with part-eco, sign-off
-   * - from the block pin to the ``scan_en`` pin of ``u_part5``
-     - 1.23 ns through 21 buffers, largest slew 64.5 ps
+     - +1.546 ns, into ``u_part7``
+     - run top-1.4, sign-off
+   * - from the block pin to the ``scan_en`` pin of ``u_part7``
+     - 1.75 ns through 33 buffers, largest slew 67.4 ps
      - the same path, in the setup report of that run
    * - setup slack, flat
-     - +2.339 ns, into an SE pin of ``u_part5``
+     - +1.511 ns, into an SE pin of ``u_part7``
      - flat timing of the hand-off
-   * - inside the partition, its pin to its SE pins
-     - 1.20 ns through 13 buffers, largest slew 118 ps
-     - run part-leaf (run record Scan enable timing)
+   * - inside the partition, its pin to the SE pin of its worst path
+     - 1.51 ns through 17 buffers, largest slew 139 ps
+     - run part-1.4, sign-off, setup report of ``shift``
    * - hold at FF
-     - +7.9 ps at the top and +10.0 ps in the partition, the worst paths of
+     - +13.8 ps at the top and +4.1 ps in the partition, the worst paths of
        the mode, neither on ``scan_en``
-     - runs top-leaf with part-eco and part-eco, sign-off
+     - runs top-1.4 and part-1.4, sign-off
    * - fan-out
-     - 6,393 SE pins and 148 clock gates in a partition, 5,214 SE pins, 42
+     - 6,394 SE pins and 148 clock gates in a partition, 5,212 SE pins, 42
        clock gates and the eight partition pins at the top
-     - run record Scan enable timing
+     - final netlists of runs part-1.4 and top-1.4, traced through their
+       buffers
 
 Reset
 -----
@@ -633,8 +618,8 @@ beats or sends commands again. A sequencer that never raises
 
 - A report accepted in the last 16 cycles before ``rst_n`` falls may be lost
   without a reject. Upstream counts all open reads as closed at a reset.
-- The four-state simulation of the synthesized netlists of both runs shows no
-  control output unknown after reset.
+- The four-state simulation of the final netlists of runs part-1.4 and
+  top-1.4, and of the RTL, shows no control output unknown after reset.
 - ``rpt_ready`` rises 264 cycles after ``rst_n`` rises (as built), once
   the 256-cycle sweep has finished in every partition.
 
@@ -695,25 +680,28 @@ views are written without the input drivers.
      - hold at FF
      - source
    * - top, partitions by their views
-     - +45.0 ps (``ch8_cmd_ready`` into ``u_part4``)
-     - +7.9 ps (``scan_in[64]`` into ``u_part3``)
-     - run top-leaf with part-eco, sign-off
+     - +79.9 ps (``ch8_cmd_ready`` into ``u_part4``)
+     - +13.8 ps (``u_egress.u_skid``, slot 1 into the SI pin of slot 0)
+     - run top-1.4, sign-off
    * - partition alone
-     - +41.8 ps (the patched soft-kind path)
-     - +10.0 ps (``ch0_sense_data[9]``)
-     - run part-eco, sign-off
+     - +60.4 ps (``u_scheduler.hold[1]`` into the slot state of die 27)
+     - +4.1 ps (``ch0_sense_data[6]`` into ``beat_data[6]`` of
+       ``g_merge[0]``)
+     - run part-1.4, sign-off
    * - flat, both levels with extracted parasitics, all eight slots
-     - +33.4 ps (the patched soft-kind path in ``u_part3``, ``u_part4``
-       and ``u_part6``)
-     - +13.6 ps (a merge lane into a map SRAM's write data)
-     - flat timing of the hand-off on runs part-eco and top-leaf
+     - +43.9 ps (``u_scheduler.reserved[1]`` into the slot state of die 27
+       in ``u_part3``, ``u_part4`` and ``u_part5``)
+     - +13.6 ps (an ingress slot tag into the SI pin of
+       ``u_scheduler.g_die[0].u_slots.age_class[0]`` in ``u_part1``,
+       ``u_part2`` and ``u_part5``)
+     - flat timing of the hand-off on runs part-1.4 and top-1.4
    * - flat, the worst port of any slot
-     - +45.3 ps (``ch0_cmd_ready`` of ``u_part4``)
-     - +17.7 ps (``scan_in[8]`` of ``u_part0``)
+     - +76.7 ps (``ch0_cmd_ready`` of ``u_part6``)
+     - +24.1 ps (``scan_in[7]`` of ``u_part4``)
      - the slot table of the hand-off
 
 Shift adds no worse path: in flat timing its worst clocked setup path is
-``scan_en`` (+2.339 ns at 10 ns), and its hold is that of function. The
+``scan_en`` (+1.511 ns at 10 ns), and its hold is that of function. The
 per-slot table of the hand-off gives the worst setup and hold slack at the
 spine and channel ports of each of the eight slots.
 
@@ -739,21 +727,21 @@ the total insertion and skew are in the clock table.
        ``u_part7``
      - 639.6 um
      -
-     - DEF of run top-leaf, LEF of run part-leaf
+     - DEF of run top-1.4, LEF of run part-1.4
    * - top pin to the clock pin of ``u_part7``, late at SS
+     - 302.5 ps
+     - 330 ps
+     - clock check on runs part-1.4 and top-1.4
+   * - top pin to the latest partition clock pin (``u_part1``), late at SS
      - 304.7 ps
      - 330 ps
-     - clock check on runs part-leaf and top-leaf
-   * - top pin to the latest partition clock pin (``u_part2``), late at SS
-     - 306.0 ps
-     - 330 ps
-     - clock check on runs part-leaf and top-leaf
+     - clock check on runs part-1.4 and top-1.4
    * - eight partition clock pins, earliest to latest, at SS and at FF
-     - 2.6 ps and 2.2 ps
+     - 5.1 ps and 5.4 ps
      - 20 ps
-     - clock check on runs part-leaf and top-leaf
+     - clock check on runs part-1.4 and top-1.4
    * - ``u_part7``'s ports in flat timing, worst setup and hold
-     - +46.6 ps and +21.4 ps
+     - +77.3 ps and +37.5 ps
      - 0
      - the slot table of the hand-off
 
@@ -765,10 +753,10 @@ through one spine station between rows 1 and 2. Maps of the northern pair
 (parts 3 and 7) travel the full height to the south port. The latency bound
 held with cycles to spare, and egress runs at its rate. The timing of the
 long spine wires is in the slack table: in flat timing the worst
-spine-side port of any slot keeps +73.8 ps of setup (``scan_out[1]`` of
-``u_part2``) and +17.7 ps of hold.
+spine-side port of any slot keeps +114.3 ps of setup (``scan_out[0]`` of
+``u_part2``) and +24.1 ps of hold (``scan_in[7]`` of ``u_part4``).
 
-.. list-table:: Latency and egress (testbench in the sign-off run of top-leaf)
+.. list-table:: Latency and egress (bench check of the function sign-off run at the top, release 1.4)
    :header-rows: 1
 
    * - figure
@@ -788,11 +776,11 @@ One partition netlist and one set of port budgets serve all eight slots,
 mirrored or not, each with a different clock arrival. Flat timing across
 both levels times all eight slots (see the slack table), and the clock check
 shows how far the slots lie apart. The worst port slacks of the eight
-slots lie within 2.7 ps of each other on the channel side (+45.3 to
-+48.0 ps of setup), and the one budget set is the partition's sign-off
+slots lie within 5.0 ps of each other on the channel side (+76.7 to
++81.7 ps of setup), and the one budget set is the partition's sign-off
 constraints, shown by a diff of the files in the hand-off.
 
-.. list-table:: Slot arrivals (clock check on runs part-eco and top-leaf)
+.. list-table:: Slot arrivals (clock check on runs part-1.4 and top-1.4)
    :header-rows: 1
 
    * - figure, late
@@ -800,24 +788,24 @@ constraints, shown by a diff of the files in the hand-off.
      - FF
      - limit at SS
    * - mean register arrival of each slot
-     - 464.7 to 467.4 ps
-     - 338.7 to 340.9 ps
+     - 452.1 to 457.7 ps
+     - 324.1 to 330.0 ps
      -
    * - spine registers against the partitions' mean
-     - +4.9 ps
-     - -11.6 ps
+     - +2.7 ps
+     - -11.1 ps
      - 25 ps
    * - spine SRAMs against the partitions' mean
-     - +21.6 ps
-     - +0.6 ps
+     - +17.3 ps
+     - +6.5 ps
      - 25 ps
    * - partition clock pin to its latest flop or SRAM
      - 174.1 ps
-     - 129.5 ps
+     - 121.3 ps
      - 190 ps
    * - skew inside a partition
-     - 30.0 ps
-     - 31.0 ps
+     - 32.0 ps
+     - 28.0 ps
      - 45 ps
 
 Not checked, or resting on estimates
@@ -848,17 +836,17 @@ Not checked, or resting on estimates
    :header-rows: 1
 
    * - item
-     - partition (run part-leaf)
-     - top (run top-leaf)
-   * - windows in the whole sign-off run
+     - partition (run part-1.4)
+     - top (run top-1.4)
+   * - windows in the sign-off run
      - 44 of 216
      - 392 of 1960
-   * - a second draw of windows (``--seed 7``), on the same layouts
-     - passed (44 windows)
-     - passed (392 windows, 17 min 15 s at ``-j 14``, after the release run)
+   * - a second draw of windows (``--seed 7``)
+     - not run on these layouts
+     - not run on these layouts
    * - markers in rules that stock blocks break, not judged
-     - 22,879 in 12 rules
-     - 173,230 in 17 rules
+     - 22,732 in 12 rules
+     - 172,996 in 16 rules
 
 Views
 -----
@@ -891,18 +879,41 @@ Views
        slots in flat timing
    * - spares
      - every spare cell of both levels by set, type and place, for a fix in
-       metal alone (release 1.2)
+       metal alone
 
 Spare cells
 -----------
 
-From release 1.2 both levels carry spare cells (Twill-RDU plan, section Spare
-cells): 73 sets in each partition and 44 in the spine, each of two INVx2, two
-BUFx2, two NAND2x1, two NOR2x1, an AO21x1, an AO32x1, an XOR2x1 and an SDFHx1,
-with one TIELOx1 that holds every input of its set low. Every control register
-has a set within 10 um and every logic cell within 20 um (30 um in the spine)
-in run part-eco12 and top-eco12. The spares are ``dont_touch``, their outputs
-are open, and the spare flops' clock pins are tied low, so they stay out of
-the clock tree and the scan chains. A fix connects a spare by cutting its tie
-net in metal and routing to its pins. A spare flop needs a clock net routed to
-it as well, which adds a sink to the clock tree.
+Both levels carry spare cells (Twill-RDU plan, section Spare cells): 68 sets
+in each partition and 51 in the spine, each of two INVx2, two BUFx2, two
+NAND2x1, two NOR2x1, an AO21x1, an AO32x1, an XOR2x1 and an SDFHx1, with one
+TIELOx1 that holds every input of its set low. The flow places the sets in
+the global-route stage, after its last repair, so they also cover the
+buffers of that repair. The spare lists are ``build/rdu_part/spares.csv``
+and ``build/twill_rdu/spares.csv``, copied into ``spares`` of the hand-off.
+
+.. list-table:: Spare sets (spare check on runs part-1.4 and top-1.4)
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - spine
+   * - sets, cells
+     - 68, 884
+     - 51, 663
+   * - farthest control register from a set
+     - 8.77 um (limit 10 um)
+     - 8.43 um (limit 10 um)
+   * - farthest logic cell from a set
+     - 18.46 um (limit 20 um)
+     - 29.38 um (limit 30 um)
+   * - spare cell area, leakage at SS
+     - 95.2 um2, 1.45 uW
+     - 71.4 um2, 1.09 uW
+
+The spares are ``dont_touch``, their outputs are open, and the spare flops'
+clock pins are tied low, so they stay out of the clock tree and the scan
+chains. The clock check finds 595 tied clock pins, the 8 x 68 + 51 spare
+flops of the two lists. A fix connects a spare by cutting its tie net in
+metal and routing to its pins. A spare flop needs a clock net routed to it as
+well, which adds a sink to the clock tree.
