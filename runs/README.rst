@@ -287,6 +287,26 @@ path met.
      - 0 (incremental route of 44 nets)
      - 0
      - 159,275
+   * - part-1.4
+     - rdu_part
+     - release 1.4, a new run from synthesis of the mended RTL to GDS and
+       views, 68 spare sets placed in the global-route stage, whole sign-off
+     - +43.9 (sign-off +60.4)
+     - 0
+     - +7.6 (sign-off +4.1)
+     - 0 (5 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 10,716
+   * - top-1.4
+     - twill_rdu
+     - release 1.4, a new run of the top with part-1.4 in its slots, 51
+       spare sets, GDS and views, whole sign-off
+     - +85.0 (sign-off +79.9)
+     - 0
+     - +7.6 (sign-off +13.8)
+     - 0
+     - 0
+     - 159,211
 
 Area is that of the cells, taps and macros (at the top the partitions count
 with their full outline). The records:
@@ -365,6 +385,10 @@ with their full outline). The records:
 - ``release_1_3.rst``: the release run of 1.3 from a clean clone (part-eco12
   and top-eco12 with release 1.3's bench), its verdicts and the README's
   figures against it.
+- ``release_1_4.rst``: the two faults that release 1.4 mends, the new run
+  of both levels (part-1.4, top-1.4), the problems met on the way, the
+  development and release sign-off runs and the README's figures against
+  them.
 
 Stage times
 -----------

@@ -3,19 +3,19 @@ rdu_part,bench_burst_dispatch_interval_cycles,1
 rdu_part,bench_egress_cycles_per_codeword,256
 rdu_part,bench_idle_dispatch_latency_cycles,8
 rdu_part,bench_report_queue_drain_cycles_per_report,2
-rdu_part,cell_area_um2,4334.5
+rdu_part,cell_area_um2,4346.69
 rdu_part,core_area_um2,19060.7
 rdu_part,die_area_um2,19179.7
 rdu_part,excepted_endpoints,0
 rdu_part,exceptions,1
-rdu_part,hold_slack_ns,0.010266
-rdu_part,logic_power_mw,5.74709
+rdu_part,hold_slack_ns,0.004079
+rdu_part,logic_power_mw,5.51203
 rdu_part,period_ns,1.111
-rdu_part,power_mw,30.6789
-rdu_part,setup_slack_ns,0.057812
-rdu_part,synth_cells,21068
-rdu_part,timed_endpoints,34339
-rdu_part,wire_length_um,244137
+rdu_part,power_mw,30.4437
+rdu_part,setup_slack_ns,0.06038
+rdu_part,synth_cells,21198
+rdu_part,timed_endpoints,34346
+rdu_part,wire_length_um,233511
 rdu_part-eco,bench_burst_dispatch_interval_cycles,1
 rdu_part-eco,bench_egress_cycles_per_codeword,256
 rdu_part-eco,bench_idle_dispatch_latency_cycles,8
@@ -71,19 +71,19 @@ twill_rdu,bench_burst_dispatch_interval_cycles,1
 twill_rdu,bench_egress_cycles_per_codeword,256
 twill_rdu,bench_idle_dispatch_latency_cycles,8
 twill_rdu,bench_report_queue_drain_cycles_per_report,2
-twill_rdu,cell_area_um2,4019.37
+twill_rdu,cell_area_um2,4017.15
 twill_rdu,core_area_um2,195078
 twill_rdu,die_area_um2,195586
 twill_rdu,excepted_endpoints,4
 twill_rdu,exceptions,3
-twill_rdu,hold_slack_ns,0.007958
+twill_rdu,hold_slack_ns,0.013818
 twill_rdu,max_delays_ns,1.111
 twill_rdu,period_ns,1.111
-twill_rdu,power_mw,126.591
-twill_rdu,setup_slack_ns,0.044931
-twill_rdu,synth_cells,12785
-twill_rdu,timed_endpoints,32600
-twill_rdu,wire_length_um,392147
+twill_rdu,power_mw,126.516
+twill_rdu,setup_slack_ns,0.079933
+twill_rdu,synth_cells,12647
+twill_rdu,timed_endpoints,32604
+twill_rdu,wire_length_um,393054
 twill_rdu-eco,bench_burst_dispatch_interval_cycles,1
 twill_rdu-eco,bench_egress_cycles_per_codeword,256
 twill_rdu-eco,bench_idle_dispatch_latency_cycles,8
