@@ -65,10 +65,10 @@ Contents
 The manifest lists 61 files. It takes the stamps of the flow stages that
 wrote each level's files (``final``, ``final_views``, ``gds``), so every
 copied view carries the hash of its stage's inputs, and the hand-off steps
-keep no stamps and show ``-``. Its header names commit 1049588 "with
-uncommitted changes to tracked files", so it does not name the release
-commit. It must be written again from a clean tree of the release commit
-before the folder leaves the project.
+keep no stamps and show ``-``. In the development build its header named
+a commit with uncommitted changes. The hand-off of the release run, from a
+clean clone, names commit 643462f with a clean working tree, and that
+folder is the one to hand on.
 
 The two GDS files are those that the sign-off runs checked. The partition's
 hash (``d9d1bdef3d2d5375...``) is the one in the report of run part-1.4's
@@ -312,5 +312,6 @@ Not checked
 - The flow's SPEF was not compared with the one that sign-off extracts.
 - The worst paths are listed for setup at SS and TT and hold at TT and FF.
   Setup at FF and hold at SS are given only as WNS and TNS.
-- The excerpts in ``runs/handoff`` are those of the hand-off of part-leaf
-  and top-leaf, and were not replaced with this run's files.
+- The excerpts in ``runs/handoff`` come from the hand-off in the release
+  run's clean clone of commit 643462f, whose flat timing table is byte for
+  byte that of the development build.
