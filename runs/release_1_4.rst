@@ -161,4 +161,12 @@ three corners (setup +43.9 ps, hold +13.6 ps), the spare lists and the hold
 mutant. ``make check-bad`` failed every check on its broken inputs, as it
 must. The protocol models passed (``make model``).
 
-@@RELEASE@@
+The release run
+---------------
+
+A clean clone of commit 643462f in the project's usual place, with a build
+folder of its own and an empty home folder, started at 02:20. Its layouts
+took 7 min 25 s and came out with both levels' final DEF and GDS byte for
+byte those of the development build. ``make check-bad`` (4 min 37 s) and
+``make handoff`` (3 min 49 s, 62 files) passed beside it. ``make signoff
+SIGNOFF_CORES=10`` had not ended when this was written.
