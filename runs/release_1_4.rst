@@ -168,5 +168,5 @@ A clean clone of commit 643462f in the project's usual place, with a build
 folder of its own and an empty home folder, started at 02:20. Its layouts
 took 7 min 25 s and came out with both levels' final DEF and GDS byte for
 byte those of the development build. ``make check-bad`` (4 min 37 s) and
-``make handoff`` (3 min 49 s, 62 files) passed beside it. ``make signoff
+``make handoff`` (3 min 49 s, 61 files and their manifest) passed beside it. ``make signoff
 SIGNOFF_CORES=10`` had not ended when this was written.
