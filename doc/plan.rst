@@ -777,7 +777,7 @@ and top chains 4 to 7 leave on the north edge, the rest on the south edge.
 Spare cells
 -----------
 
-From release 1.2 both levels carry spare gates, so that a fix after the base
+Both levels carry spare gates, so that a fix after the base
 layers are fixed can be made in metal alone. A spare set holds what the fixes
 of release 1.1 used and what a metal fix most often needs:
 
@@ -826,10 +826,12 @@ so their registers get a set within half that distance:
 
 The spine's worst path has about 50 ps left and its long nets run on M4 to
 M7, so 30 um serves there. Its logic lies in the 40 um spine and the 5 um edge
-strips, where 20 um would take about 70 sets instead of 44.
+strips, where a set reaches only along the strip, so the wider distance saves
+about half the sets.
 
-The sets are chosen by a greedy cover on the routed layout, control registers
-first, and placed in free sites with every existing cell held. The cover is
+The sets are chosen by a greedy cover in the global-route stage, after its
+last repair, control registers first, and placed in free sites with every
+other cell held, before the incremental route ends. The cover is
 built 1.5 um inside each distance, since legalisation spreads a set's 5 um of
 cells and moves its centre. The partition's control registers include the
 2,560 tag-slot registers of the ingress, which is why most of its sets come
@@ -845,20 +847,20 @@ Liberty (about 14 times the typical corner's):
      - area
      - leakage at SS
    * - partition
-     - 73
-     - 949
-     - 102.2 um2
-     - 1.56 uW
+     - 68
+     - 884
+     - 95.2 um2
+     - 1.45 uW
    * - spine
-     - 44
-     - 572
-     - 61.6 um2
-     - 0.94 uW
+     - 51
+     - 663
+     - 71.4 um2
+     - 1.09 uW
 
-Against the partition's 4,350 um2 of cells that is 2.3% of the area. Taken at
+Against the partition's 4,347 um2 of cells that is 2.2% of the area (run part-1.4). Taken at
 the typical corner of the sign-off power figure, where the partition leaks
 0.81 mW, the spares leak about a fourteenth of their SS figure, near 0.1 uW,
-well below 0.1% of it. ``make spares`` lists every spare by
+well below 0.1% of it. ``make check-spares`` lists every spare by
 set, type and place (``spares.csv`` beside each level's final layout) and
 checks both distances on the final DEF.
 
