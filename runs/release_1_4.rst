@@ -165,8 +165,53 @@ The release run
 ---------------
 
 A clean clone of commit 643462f in the project's usual place, with a build
-folder of its own and an empty home folder, started at 02:20. Its layouts
-took 7 min 25 s and came out with both levels' final DEF and GDS byte for
-byte those of the development build. ``make check-bad`` (4 min 37 s) and
-``make handoff`` (3 min 49 s, 61 files and their manifest) passed beside it. ``make signoff
-SIGNOFF_CORES=10`` had not ended when this was written.
+folder of its own and an empty home folder, started at 02:20 on a machine
+that ran nothing else but the end of the development runs. Its layouts took
+7 min 25 s, and both levels' final DEF and GDS came out byte for byte those
+of the development build. ``make check-bad`` (4 min 37 s) and ``make
+handoff`` (3 min 49 s, 61 files and their manifest, naming the clean commit)
+passed beside it. ``make signoff SIGNOFF_CORES=10`` then ran both levels
+with ``--release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result
+   * - ``signoff run signoff/rdu_part.toml --release -j 10``
+     - 52 min (02:28 to 03:20)
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run signoff/twill_rdu.toml --release -j 10``
+     - 90 min (03:20 to 04:50), DRC alone 5,389 s beside the other checks
+     - SIGNOFF PASS, 30 passed
+   * - own checks
+     - from 04:50
+     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; ``check-hold-mutant`` had not ended at hand-in (it passed in the development build)
+
+The ends of the two runs::
+
+  PASS  mutants      2 of 2 items passed, 3098 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS rdu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  PASS  drc          3 of 3 items passed, 5389 s
+          note: the deck ran on 392 of the die's 1960 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS twill_rdu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures equal those of the development runs: setup +60.4 and +79.9 ps,
+hold +4.1 and +13.8 ps, 30.44 and 126.5 mW, egress 256 cycles a codeword,
+latency 8 cycles. The top's one surviving mutant is the spine arbiter's
+``start`` without ``!in_map``, as in earlier releases.
+
+What is not covered
+-------------------
+
+- The DRC deck ran on 44 of 216 windows in the partition and 392 of 1960 at
+  the top. No other draw of windows was run on these layouts.
+- CI (``.ci/run``) was not run on this commit before hand-in.
+- The README's other open items stand.
