@@ -49,7 +49,7 @@ their expected outcomes from the reference model::
 The cases of channel 3 were not seen failing on their own on the old RTL,
 since the channel 9 case stops the run first. Both phases ran at seed 1 only.
 The hold mutant (any pick of the held die clears the hold) is still caught
-by the earlier aged-hold phase (``make check-hold-mutant``). The protocol
+by the earlier aged-hold phase (the case of ``make check-hold-mutant``, built by hand on the new RTL and bench). The protocol
 model (``make model``) carries the new hold rule and passed (5,937,916 states
 for the messages model, 180,329 for the pipeline model).
 
@@ -157,8 +157,8 @@ The project's own checks on the final netlists (``FINAL_CHECKS`` of the
 Makefile) all passed: scan shift through 16 and 136 chains, the four-state
 reset run of the RTL and of both final netlists, SLVT 1.1% and 0.9%,
 channels 9.984 um, the clock figures above, flat timing in both modes at
-three corners (setup +43.9 ps, hold +13.6 ps), the spare lists and the hold
-mutant. ``make check-bad`` failed every check on its broken inputs, as it
+three corners (setup +43.9 ps, hold +13.6 ps) and the spare lists. ``make
+check-hold-mutant`` was not run in the development build. ``make check-bad`` failed every check on its broken inputs, as it
 must. The protocol models passed (``make model``).
 
 The release run
@@ -187,7 +187,7 @@ with ``--release``:
      - SIGNOFF PASS, 30 passed
    * - own checks
      - from 04:50
-     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; ``check-hold-mutant`` had not ended at hand-in (it passed in the development build)
+     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; ``check-hold-mutant`` had not ended at hand-in (the same mutant, built by hand from the release's RTL and bench, was caught)
 
 The ends of the two runs::
 
