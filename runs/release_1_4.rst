@@ -187,7 +187,7 @@ with ``--release``:
      - SIGNOFF PASS, 30 passed
    * - own checks
      - from 04:50
-     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; ``check-hold-mutant`` had not ended at hand-in (the same mutant, built by hand from the release's RTL and bench, was caught)
+     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; ``check-hold-mutant`` had not ended in ``make signoff`` at hand-in. A second run of the own checks in the clone, with folders of its own, started at 04:47 beside it, passed all seven, ``check-hold-mutant`` in 1,026 s with the line below
 
 The ends of the two runs::
 
@@ -202,6 +202,12 @@ The ends of the two runs::
   PASS  goals        3 of 3 items passed, 0 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS twill_rdu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hold mutant's failure, as it must be::
+
+  BENCH FAIL aging: aged hold: ch0 die 10 tag 03f9 took the buffer held for
+  die 3 (last pick before the hold die 14, hard pick of die 3 as the hold
+  formed) (cycle 24166)
 
 The figures equal those of the development runs: setup +60.4 and +79.9 ps,
 hold +4.1 and +13.8 ps, 30.44 and 126.5 mW, egress 256 cycles a codeword,
