@@ -186,8 +186,8 @@ with ``--release``:
      - 90 min (03:20 to 04:50), DRC alone 5,389 s beside the other checks
      - SIGNOFF PASS, 30 passed
    * - own checks
-     - from 04:50
-     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; ``check-hold-mutant`` had not ended in ``make signoff`` at hand-in. A second run of the own checks in the clone, with folders of its own, started at 04:47 beside it, passed all seven, ``check-hold-mutant`` in 1,026 s with the line below
+     - 04:50 to 05:09
+     - scan, four-state, SLVT and channels, clock, flat timing and spare lists PASS; all PASS, the last (``check-hold-mutant``) at 05:09; ``make signoff`` exited 0 after 9,706 s. A second run of the same checks in the clone, with folders of its own, started at 04:47 beside it, and passed all seven too
 
 The ends of the two runs::
 
