@@ -372,11 +372,23 @@ every cycle, so the first beat of a finished map leaves within 36 x 256 =
 9,216 cycles (126 x 256 = 32,256 for partitions 2, 3, 6 and 7) plus the
 pipeline latency. That latency runs from the edge that takes the map's last
 sense beat to the edge after which ``egr_first`` is high, with egress idle.
-In the partition it passes the sense input register, the lane assembly, the
-last word's write, the map's finish, the read of its first word and the
-egress register, and up to 6 cycles were seen at the partition's ports. The
-spine's station, arbiter and port registers add the rest, and up to 13 cycles
-were seen at the top's.
+It is at most 5 cycles at the partition's ports, 9 at the top's for
+partitions 0, 1, 4 and 5 and 12 at the top's for partitions 2, 3, 6 and 7,
+one per edge that the map's first beat, or the state that starts it, passes:
+
+- In the partition, after the sense input register takes the last beat, the
+  lane assembly is combinational and one edge each writes the last word and
+  registers the map's finish, marks the buffer full, starts the egress read,
+  reads the first word and loads the egress register: 5.
+- At the south end, one edge each writes the receive buffer, books the map in
+  the arbiter, writes the skid FIFO and loads the port register: 4 more.
+- Through the middle station, one edge each writes its receive buffer, books
+  the map in its arbiter and loads the chain register, and the chain FIFO at
+  the south end adds one before the south end's arbiter, skid FIFO and port
+  register: 7 more.
+
+Where the arbiter's last map came from the same source, it needs no booking
+edge and the map starts one cycle earlier at that arbiter.
 
 Registers
 ---------
